@@ -1,0 +1,376 @@
+Interface
+=========
+
+``blstm_enc`` is seen from outside through a feature input stream, an output
+stream, a register port and the scan ports. This chapter gives everything that
+is visible at those ports and in the registers, so that the block can be
+verified from it alone. Arithmetic and the reference model are in the
+specification's section Arithmetic.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - core clock, 9.62 ns
+   * - ``clk_reg``
+     - in
+     - 1
+     -
+     - register port clock, 40 ns, asynchronous to ``clk_core``
+   * - ``rst_core_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``rst_reg_n``
+     - in
+     - 1
+     - async
+     - register port reset, active low
+   * - ``s_axis_tdata``
+     - in
+     - 32
+     - ``clk_core``
+     - four INT8 features, feature ``4k`` in bits 7:0
+   * - ``s_axis_tvalid``
+     - in
+     - 1
+     - ``clk_core``
+     - beat valid
+   * - ``s_axis_tready``
+     - out
+     - 1
+     - ``clk_core``
+     - beat accepted when high with ``s_axis_tvalid``
+   * - ``s_axis_tuser``
+     - in
+     - 1
+     - ``clk_core``
+     - stream: 0 pen, 1 microphone
+   * - ``s_axis_tlast``
+     - in
+     - 1
+     - ``clk_core``
+     - end of utterance (read by the ECO revision only)
+   * - ``m_axis_tdata``
+     - out
+     - 64
+     - ``clk_core``
+     - eight bytes of an output frame
+   * - ``m_axis_tvalid``
+     - out
+     - 1
+     - ``clk_core``
+     - beat valid
+   * - ``m_axis_tready``
+     - in
+     - 1
+     - ``clk_core``
+     - beat taken when high with ``m_axis_tvalid``
+   * - ``m_axis_tuser``
+     - out
+     - 1
+     - ``clk_core``
+     - stream of the frame
+   * - ``m_axis_tlast``
+     - out
+     - 1
+     - ``clk_core``
+     - last beat of a frame
+   * - ``reg_req``
+     - in
+     - 1
+     - ``clk_reg``
+     - access request
+   * - ``reg_we``
+     - in
+     - 1
+     - ``clk_reg``
+     - 1 write, 0 read
+   * - ``reg_addr``
+     - in
+     - 13
+     - ``clk_reg``
+     - word address
+   * - ``reg_wdata``
+     - in
+     - 32
+     - ``clk_reg``
+     - write data
+   * - ``reg_rdata``
+     - out
+     - 32
+     - ``clk_reg``
+     - read data, valid with ``reg_ack``
+   * - ``reg_ack``
+     - out
+     - 1
+     - ``clk_reg``
+     - access complete, one cycle
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable, 0 in functional mode
+   * - ``scan_mode``
+     - in
+     - 1
+     -
+     - test mode, 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 16
+     -
+     - chain inputs (15 on ``clk_core``, chain 15 on ``clk_reg``)
+   * - ``scan_out``
+     - out
+     - 16
+     -
+     - chain outputs, low in the RTL until the chains are stitched
+
+Feature input
+-------------
+
+The input follows the AXI4-Stream handshake. A beat is accepted at a rising
+edge of ``clk_core`` at which ``s_axis_tvalid`` and ``s_axis_tready`` are both
+high. Every eight accepted beats form one frame, counted from the first beat
+accepted after a core reset. Beat ``k`` of a frame carries features
+``4k`` to ``4k+3``, feature ``4k`` in bits 7:0, each a signed byte.
+
+The stream of a frame is the ``s_axis_tuser`` value of its first beat. A later
+beat of the same frame with another ``s_axis_tuser`` value still goes to the
+frame's stream, and sets ``STATUS.TUSER_ERR``.
+
+Frames of each stream are numbered from 0 in arrival order. Numbering restarts
+at 0 after a core reset and after a restart of that stream.
+
+``s_axis_tready`` is registered. Within a frame it stays high once the frame's
+first beat has been accepted. At a frame boundary it is high only when
+``CTRL.ENABLE`` is set, the pass i biases are loaded, no restart is pending,
+and both streams' input rings have a free frame slot. A frame whose first beat
+has been accepted is always completed, even if ``CTRL.ENABLE`` is cleared
+meanwhile. ``s_axis_tready`` is low during a core reset and until the biases
+are loaded after the next enable.
+
+In the base revision ``s_axis_tlast`` is not read. The encoder relies on the
+front end to pad each utterance with zero frames to a whole number of 24-frame
+chunks plus 12, and on the host to restart the stream before its next
+utterance (see Restart).
+
+Output
+------
+
+Each output frame is 64 bytes in eight beats. Bytes 0 to 31 are the forward
+hidden state ``h_fwd[0..31]`` and bytes 32 to 63 the reverse hidden state
+``h_rev[0..31]`` of one input frame, each a signed byte. Beat ``b`` carries
+bytes ``8b`` to ``8b+7``, byte ``8b`` in bits 7:0. ``m_axis_tuser`` gives the
+stream on all eight beats and ``m_axis_tlast`` is high on beat 7 only.
+
+A frame's eight beats leave without another frame's beat between them, but
+``m_axis_tvalid`` may drop between beats. The handshake follows AXI4-Stream:
+once ``m_axis_tvalid`` is high, data, user and last stay until the beat is
+taken.
+
+The frames of one stream leave in frame order, frames ``24n`` to ``24n+23``
+once reverse pass ``n`` of that stream has ended. The order between the two
+streams is free. Input frames that no completed reverse pass covers (the last
+12 of an utterance in the base revision) are never sent.
+
+Register port
+-------------
+
+An access starts at a rising edge of ``clk_reg`` at which ``reg_req`` is high,
+``reg_ack`` is low and no access is open. ``reg_we``, ``reg_addr`` and
+``reg_wdata`` must be stable from the start until the access ends. The access
+ends at the edge at which ``reg_ack`` is high. ``reg_ack`` is high for exactly
+one cycle, and ``reg_rdata`` holds the read data in that cycle (zero for a
+write). ``reg_req`` may stay high to start the next access at the edge after
+the end. Without a reset in between, ``reg_ack`` comes at most 16 ``clk_reg``
+cycles after the start. ``reg_rdata`` is zero outside ``reg_ack``.
+
+Register map
+~~~~~~~~~~~~
+
+Addresses are word addresses on ``reg_addr``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - contents
+   * - 0x0000 to 0x0FFF
+     - ``WEIGHT``
+     - RW, idle only
+     - weight memory of both directions
+   * - 0x1000 to 0x10FF
+     - ``PARAM``
+     - RW, idle only
+     - biases and carried forward state
+   * - 0x1100
+     - ``CTRL``
+     - RW
+     - bit 0 ``ENABLE``, bit 1 ``RESTART_PEN``, bit 2 ``RESTART_MIC``
+   * - 0x1101
+     - ``STATUS``
+     - RO, W1C
+     - bit 0 ``BUSY``, bit 1 ``ACCESS_ERR``, bit 2 ``TUSER_ERR``
+
+Every other address reads zero and ignores writes. Unused bits read zero.
+
+``WEIGHT`` word ``{d, u, p, k}`` (bit 11 ``d``, bits 10:8 ``u``, bits 7:6 ``p``,
+bits 5:0 ``k``) holds the weights of direction ``d`` (0 forward, 1 reverse),
+gate ``p`` (0 i, 1 f, 2 g, 3 o) and operand ``k`` for hidden units ``4u`` to
+``4u+3``, unit ``4u+j`` in byte ``j``. Operand ``k`` below 32 is feature
+``x[k]``, and operand ``k`` from 32 is ``h_(t-1)[k-32]``.
+
+``PARAM`` word ``w`` (address ``0x1000 + w``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - words
+     - contents
+   * - 0 to 63
+     - forward biases, word ``16p + m``: gate ``p``, unit ``2m`` in bits 15:0, unit ``2m+1`` in bits 31:16
+   * - 64 to 127
+     - reverse biases, same layout from word 64
+   * - 128 to 135
+     - pen forward ``h``, word ``j``: ``h[4j]`` to ``h[4j+3]``, ``h[4j]`` in bits 7:0
+   * - 136 to 151
+     - pen forward ``c``, word ``j``: ``c[2j]`` in bits 15:0, ``c[2j+1]`` in bits 31:16
+   * - 152 to 159
+     - microphone forward ``h``, as pen
+   * - 160 to 175
+     - microphone forward ``c``, as pen
+   * - 176 to 255
+     - not used by the encoder, readable and writable
+
+A stream's forward state words are current only while the forward lanes do
+not hold that stream's state. They are given for test and debug, and the
+host never needs to write them.
+
+``CTRL.ENABLE`` starts and stops the encoder. ``RESTART_PEN`` and
+``RESTART_MIC`` request a restart of that stream when written with 1, read 1
+until it is done, and ignore a write of 0.
+
+``STATUS.BUSY`` is 1 while a forward step, a reverse pass, a state swap, a
+bias load or a restart is in progress, or while ``CTRL.ENABLE`` is set.
+``ACCESS_ERR`` and ``TUSER_ERR`` are sticky and are cleared by writing 1.
+
+Memory accesses
+~~~~~~~~~~~~~~~
+
+``WEIGHT`` and ``PARAM`` accesses are performed only while ``STATUS.BUSY`` is
+0. At any other time a write is dropped, a read returns zero, and
+``STATUS.ACCESS_ERR`` is set. This is the one rule for weights, biases and
+state, so a memory that the encoder is reading never sees a write, and a
+running pass never mixes old and new weights.
+
+The contents of the weight and parameter memories are undefined after power-up
+and are kept through either reset. Only the forward state words are changed by
+the encoder: they are cleared by every restart, including the one after a core
+reset.
+
+Operation
+---------
+
+Enable
+~~~~~~
+
+With ``CTRL.ENABLE`` set, the encoder first loads the pass i biases of both
+directions into the lanes and then raises ``s_axis_tready``. Frames are then
+taken, stepped and sent as described in the specification's section Chunk
+sequencing. Clearing ``CTRL.ENABLE`` lowers ``s_axis_tready`` at the next
+frame boundary. No new forward step or reverse pass then starts, but a running
+step, state swap or pass completes, and completed frames are still sent.
+``STATUS.BUSY`` falls when all of that is over. Frames left in the rings stay
+there and are processed after the next enable, which reloads the pass i
+biases.
+
+Restart
+~~~~~~~
+
+A restart of stream ``s`` ends an utterance. It is requested through ``CTRL``
+and is also performed for both streams after every core reset. While it is
+pending, ``s_axis_tready`` is low at frame boundaries. The sequencer lets a
+running forward step or reverse pass of ``s`` finish and waits until the
+frames of every completed pass of ``s`` have been sent. It then discards the
+other frames of ``s`` in its ring and output buffer, clears the forward state
+of ``s`` to zero, and starts the frame numbering of ``s`` at 0.
+The other stream carries on. The host requests a restart after it has
+received the last output frame of an utterance, that is after frame ``24n+23``
+of the utterance's last chunk. A restart requested while a pass runs lets it
+finish and sends its frames.
+
+Simultaneous requests
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - register write to ``WEIGHT`` or ``PARAM`` while busy
+     - dropped, ``ACCESS_ERR`` set
+   * - restart of a stream while its reverse pass runs
+     - the pass completes and its frames are sent before the restart
+   * - both streams complete a look-ahead in one cycle
+     - cannot happen, since one input beat is accepted per cycle
+   * - reverse passes of both streams ready
+     - issued in the order their look-ahead frames completed
+   * - forward frames of both streams ready
+     - the frame that arrived first is stepped first
+   * - both streams have a complete output frame
+     - order free
+   * - ``CTRL.ENABLE`` cleared in mid-frame
+     - the frame is completed, then ``s_axis_tready`` falls
+   * - ``CTRL`` written with ``ENABLE`` and a restart bit together
+     - both take effect; input waits for the restart
+
+Resets
+------
+
+Both resets are asserted asynchronously and released through a two-flop
+synchronizer in their own clock domain. Each must be held low for at least
+160 ns (four ``clk_reg`` periods) with both clocks running. They may be
+asserted alone or together, at any time.
+
+``rst_core_n`` alone clears all core state: ``CTRL`` is 0, the rings and
+output buffers are empty, frame numbering starts at 0, ``STATUS`` errors are
+clear, and after release a restart of both streams runs and clears the forward
+state. ``s_axis_tready`` and ``m_axis_tvalid`` are low from the assertion. The
+memory macros are deselected at the first ``clk_core`` edge in reset, and
+their address, data and enable pins change only at clock edges, so stored
+weights and biases survive. A register access that is open when ``rst_core_n``
+falls ends with ``reg_ack`` and read data zero, and a write in it has been
+performed exactly once or not at all. While the core is in reset, and until
+the register port has seen it leave reset, a new access is not started: the
+request waits.
+
+``rst_reg_n`` alone clears the register port's handshake: ``reg_ack`` and
+``reg_rdata`` are low and no access is open. The encoder and ``CTRL`` are not
+affected. A write that is open when ``rst_reg_n`` falls is performed exactly
+once, with its own address and data, or not at all. After release, the first
+access starts as usual and waits, if need be, until the core side has
+finished the old one.
+
+Scan
+----
+
+In shift mode ``scan_en`` and ``scan_mode`` are 1, both clocks run at 40 ns,
+every clock gate passes the clock, and the resets come straight from the
+pins. There are 16 chains, 15 on ``clk_core`` and chain 15 on ``clk_reg``.
+In functional mode both ``scan_en`` and ``scan_mode`` must be 0.

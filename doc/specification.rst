@@ -1,0 +1,316 @@
+Specification
+=============
+
+``blstm_enc`` is the encoder of a handwriting and speech recognition chip: a
+one-layer bidirectional LSTM with 32 hidden units, latency-controlled, shared
+by a pen stream and a microphone stream. It takes 32-feature INT8 frames on a
+32-bit AXI4-Stream input and returns, for every frame, 64 bytes that hold the
+forward and reverse hidden states on a 64-bit AXI4-Stream output. The
+forward direction steps through the frames as they arrive and carries its
+state across chunks. The reverse direction runs once per 24-frame chunk, over
+the chunk and its 12 look-ahead frames, newest first, from a zero state. A
+32-bit register port on its own clock loads weights, biases and control.
+
+The block is one flat level in sky130hd at 104 MHz (9.62 ns) at the slow
+corner, with 13 SRAM macros in an L-shaped outline. The ports, registers and
+resets are given in the chapter Interface.
+
+Arithmetic
+----------
+
+All values are two's complement integers with an implied scale.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - width
+     - scale
+     - range
+   * - feature ``x``, hidden state ``h``
+     - 8
+     - 2^-7
+     - -1 to 127/128
+   * - weight ``w``
+     - 8
+     - 2^-5
+     - -4 to 3.97
+   * - bias ``b``
+     - 16
+     - 2^-12
+     - -8 to 8
+   * - accumulator ``a``
+     - 24
+     - 2^-12
+     -
+   * - gate ``i``, ``f``, ``o``
+     - 13, unsigned
+     - 2^-12
+     - 0 to 1
+   * - candidate ``g``, ``tanh(c)``
+     - 14
+     - 2^-12
+     - -1 to 1
+   * - cell state ``c``
+     - 16
+     - 2^-12
+     - -8 to 8
+
+Gate accumulation
+~~~~~~~~~~~~~~~~~
+
+For each gate ``p`` of unit ``j`` the accumulator starts at the sign-extended
+bias and adds 64 products ``w * v``, where ``v`` runs over ``x[0..31]`` and
+``h_(t-1)[0..31]``. The sum cannot leave 24 bits (its magnitude stays below
+2^21), so no saturation is needed.
+
+Sigmoid and tanh
+~~~~~~~~~~~~~~~~
+
+Both are piecewise linear with power-of-two slopes, so that segment select and
+slope are one shift-and-add stage. For an integer ``v`` at scale 2^-12:
+
+.. code-block:: text
+
+   A = v >= 0 ? v : -v - 1              (the one's complement, not the negation)
+   P = A >= 20480 ? 4096
+     : A >=  9728 ? (A >> 5) + 3456
+     : A >=  4096 ? (A >> 3) + 2560
+     :              (A >> 2) + 2048
+   sig(v) = v >= 0 ? P : 4096 - P       (0 to 4096)
+   tnh(v) = 2 * sig(2 * v) - 4096       (-4096 to 4096)
+
+Note that ``A`` uses the one's complement for negative inputs. It saves the
+incrementer, and the reference model does the same.
+
+Cell update
+~~~~~~~~~~~
+
+.. code-block:: text
+
+   i = sig(a_i)   f = sig(a_f)   g = tnh(a_g)   o = sig(a_o)
+   c_t = sat16((f * c_(t-1) + i * g + 2048) >> 12)
+   h_t = sat8((o * tnh(c_t) + 65536) >> 17)
+
+``>>`` is an arithmetic shift (floor), ``sat16`` clamps to -32768..32767 and
+``sat8`` to -128..127. The products are exact.
+
+Directions
+~~~~~~~~~~
+
+The forward direction of stream ``s`` starts from ``h = 0`` and ``c = 0``
+after a restart, and steps every frame ``t`` of ``s`` in order. Its ``h_t`` is
+the forward half of output frame ``t``.
+
+Reverse pass ``n`` of stream ``s`` covers frames ``24n`` to ``24n+35``. It
+starts from ``h = 0`` and ``c = 0`` and steps frame ``24n+35`` first and frame
+``24n`` last. Its ``h`` after stepping frame ``t`` is the reverse half of
+output frame ``t`` for ``t`` up to ``24n+23``, and is dropped for the 12
+look-ahead frames.
+
+The reference model in ``model/`` computes exactly this, frame by frame, and
+gives the expected output of every test case.
+
+Step schedule
+-------------
+
+Lane ``L`` owns hidden unit ``L`` in each direction, and ``LANES`` is 32. A
+step is four passes, i, f, g and o, of 64 operand cycles each, followed by a
+five-cycle gate loop. Steps of one direction start 261 cycles apart when they
+follow back to back::
+
+   step cycles = ceil(128 / LANES) * 64 + 5 = 4 * 64 + 5 = 261
+
+In each pass the operand broadcast to all lanes runs in the order
+``x[0]``, ``h_(t-1)[0]`` to ``h_(t-1)[31]``, ``x[1]`` to ``x[31]``. This puts
+``h_(t-1)[0]`` in the second operand slot, which the gate loop of the previous
+step reaches in time (see Fixed latencies). The bank address generator maps
+each slot to its operand number ``k`` (0, then 32 to 63, then 1 to 31), so the
+weights keep the logical layout of the register map.
+
+Every lane multiplies the broadcast operand by the weight of its own gate row
+and accumulates in 24 bits, starting from the row's bias. The MAC is
+pipelined as operand and weight registers, a radix-4 Booth multiplier with a
+carry-save result register, and the accumulate. Each lane holds the bias of
+its next pass in a register, loaded from the parameter memory during the pass
+before. The pass i bias of the next step is loaded during pass o, so an idle
+direction already holds it. On enable, the pass i biases of both directions
+are loaded before ``s_axis_tready`` rises.
+
+The activations of i, f and g are taken during the following pass. The cell
+update and ``tnh(c_t)`` are computed during pass o. The gate loop is then
+sigmoid of o (1), multiply by ``tnh(c_t)`` (2), round and saturate into the
+lane's ``h`` register (3), gather into the direction's operand registers (4)
+and broadcast into the lanes (5).
+
+Weight banks
+~~~~~~~~~~~~
+
+Lane ``L`` takes its weights from bank ``L/8``, read port ``(L/4) mod 2``, byte
+``L mod 4``. Bank word ``{r, p, k}`` (port ``r``, gate ``p``, operand ``k``)
+holds the weights of units ``8b + 4r`` to ``8b + 4r + 3`` of bank ``b``, which
+is register address ``{d, u, p, k}`` with ``u = 2b + r``. All eight read ports
+of a direction share one 8-bit address ``{p, k}`` per cycle, and each bank
+delivers 64 bits a cycle, 256 bits for the direction.
+
+Forward state
+~~~~~~~~~~~~~
+
+The forward lanes hold the state (``c`` in each lane, ``h`` in the operand
+registers) of one stream at a time. A forward step of the other stream is
+preceded by a state swap: the held state is written to its words of the
+parameter memory and the new stream's state is read back. A swap takes at
+most 64 cycles. After a restart of the held stream, the lanes hold no stream,
+and the next forward step only reads its state.
+
+Fixed latencies
+---------------
+
+Both latencies are counted in ``clk_core`` edges to the edge that loads the
+lane operand input register, and are checked by assertions in the RTL, which
+run in every simulation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - latency
+     - from
+     - limit
+     - stages
+   * - gate loop
+     - the edge of the final accumulate of pass o
+     - 5 edges, to ``h_t[0]`` in every lane's operand input, when the next step follows back to back
+     - sigmoid, multiply, round and saturate, gather, broadcast
+   * - reverse start
+     - the edge that accepts the final beat of frame ``24n+35``, with the reverse lanes idle
+     - 6 edges, to ``x[0]`` of that frame in the reverse lanes' operand input
+     - input register, ring address register, ring read, read data register, operand register, broadcast
+
+Word 0 of the last look-ahead frame was written seven beats before its final
+beat, so the ring read does not wait for the final write. The weight fetch of
+the first pass starts in the same cycle as the ring read, and the pass i
+biases are already in the lanes.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - contents
+     - ports
+   * - ``u_fwd.u_bank[0:3]``, ``u_rev.u_bank[0:3]``
+     - sky130_sram_2kbyte_1rw1r_32x512_8
+     - 128 gate rows x 64 weights per direction
+     - port 0 reads, and register access while idle; port 1 reads
+   * - ``u_ring_pen``, ``u_ring_mic``
+     - sky130_sram_2kbyte_1rw1r_32x512_8
+     - 64 frames x 8 words
+     - port 0 input writes, port 1 reads by both directions
+   * - ``u_obuf_pen``, ``u_obuf_mic``
+     - sky130_sram_2kbyte_1rw1r_32x512_8
+     - 32 frame slots x 16 words (8 forward, 8 reverse)
+     - port 0 only, port 1 tied off
+   * - ``u_param``
+     - sky130_sram_1kbyte_1rw1r_32x256_8
+     - biases and forward states (register map ``PARAM``)
+     - port 0 state swaps, restarts and register access; port 1 bias and state reads
+
+Frame ``t`` of a stream takes ring slot ``t mod 64`` (words ``8(t mod 64)`` to
+``8(t mod 64)+7``) and output slot ``t mod 32`` (words ``16(t mod 32)`` to
+``16(t mod 32)+15``). Every macro pin is driven from a register that has no
+reset and is fed by reset-cleared control, so a core reset deselects the
+macros at the first clock edge and never changes an address or enable pin
+between edges. Every read data pin drives one register placed across the
+macro's halo, since it may drive at most 0.02756 pF. Read data appears after
+the falling edge (the macros have a typical-only Liberty view, derated 10%).
+
+Chunk sequencing
+----------------
+
+``chunk_seq`` serves both streams and both directions. Its rules are the
+block's main protocol, and were model-checked before the RTL was written (see
+Protocol model).
+
+Ring slots. A frame's ring slot is taken when its first beat is written and
+released once the forward step of that frame and reverse pass ``t/24`` have
+both read it. A reverse pass ``n`` holds frames ``24n`` to ``24n+35``, and
+while it runs the ring holds frames ``24n`` to ``24n+63`` at most, which
+includes all of pass ``n+1``, so back-to-back passes need no bubble.
+
+Output slots. A frame's output slot is free once frame ``t-32`` of its stream
+has been sent (or for ``t`` below 32 after a restart). The forward step and the
+reverse step of frame ``t`` each write their half of the slot. The frame is
+sent once both halves are in, and sending frees the slot.
+
+Forward queues. There is one forward queue per stream. A frame is queued once
+all eight beats are in the ring. The forward direction takes the queue head
+whose output slot is free, and if both are, the one that arrived first. A
+stream waiting for its output slots therefore never blocks the other stream's
+forward steps, which is the fix for the deadlock of design review finding R1.
+
+Reverse passes. Pass ``n`` of a stream is ready once frame ``24n+35`` is in
+the ring. Ready passes are issued in the order in which they became ready,
+and a pass runs its 36 steps back to back. A reverse step whose output slot is
+still taken waits until the slot is sent.
+
+Input. ``s_axis_tready`` is high at a frame boundary only when both rings have
+a free slot, so a frame never stops half-written. A full ring always holds a
+ready reverse pass, so input is never held forever.
+
+Restart. As given in the chapter Interface. The sequencer stops taking input,
+lets the running work of the stream finish, clears its ring and output
+bookkeeping and its frame counter, and writes zero to its forward state words
+(or drops the lanes' copy when the lanes hold that stream).
+
+Throughput
+----------
+
+The reverse lanes do 36 steps of 261 cycles for every 24 output frames, which
+is 391.5 cycles per output frame, whether one or both streams run. The forward
+lanes need at most 261 + 64 cycles per frame, with a state swap on every
+frame, and are not the limit. The locked goal is at most 400 cycles per frame.
+
+The testbench's sustained workload runs both streams with a ready output for
+at least six reverse passes and prints ``FIGURE frame_cycles N``: the cycles
+from the first output frame of the first pass to the first output frame of
+the last pass, divided by 24 times the number of passes between them.
+Because output leaves in bursts of 24, a figure taken over all frames would
+hide a slow step (design review finding R6).
+
+Clocks, resets and modes
+------------------------
+
+``clk_core`` clocks everything but the register port side of ``reg_if``,
+which runs on ``clk_reg``. The register port crosses with a four-phase
+request and acknowledge handshake through two-flop synchronizers. The
+request's address and data sit in registers without reset, and are stable
+for at least two ``clk_core`` cycles before the synchronized request is seen.
+Each domain's reset is also passed to the other through a synchronizer, which
+ends an open access and holds off a new one, as the chapter Interface states.
+
+Clock gates (``sky130_fd_sc_hd__sdlclkp`` behind the ``clock_gate`` wrapper)
+sit on each direction's lanes, one per bank read port (eight a direction with
+one enable), and on each stream's ring, output and sequencer state when that
+stream is idle. In ``shift`` mode ``scan_en`` drives every gate's test enable,
+and ``scan_mode`` takes the resets from the pins without the synchronizers.
+
+Full scan uses muxed-D flops in 16 chains: 15 on ``clk_core`` and one on
+``clk_reg``. No chain crosses a domain or ends on a synchronizer's first
+stage.
+
+ECO revision
+------------
+
+The ECO revision reads ``s_axis_tlast``, sampled with beat 7 of a frame, as
+the mark of an utterance's last frame ``t_e``. At the mark, every pass ``n``
+of that stream with ``24n <= t_e`` that has not yet run becomes ready, runs
+from frame ``min(24n+35, t_e)`` down to ``24n`` from a zero state, and emits
+frames ``24n`` to ``min(24n+23, t_e)``. The stream's input is held after the
+marked frame, and once its last pass has ended the stream is restarted as if
+the host had requested it, which sends the last frames first. Every frame received is emitted,
+and no padding is needed. The change is confined to ``rev_addr`` and
+``chunk_seq``, with the per-stream pass start and end held in registers that
+the base revision already has.
