@@ -158,7 +158,8 @@ at 0 after a core reset and after a restart of that stream.
 ``s_axis_tready`` is registered. Within a frame it stays high once the frame's
 first beat has been accepted. At a frame boundary it is high only when
 ``CTRL.ENABLE`` is set, the pass i biases are loaded, no restart is pending,
-and both streams' input rings have a free frame slot. A frame whose first beat
+and in both streams' input rings the slot of the stream's next frame number
+(modulo 64) is free. A frame whose first beat
 has been accepted is always completed, even if ``CTRL.ENABLE`` is cleared
 meanwhile. ``s_axis_tready`` is low during a core reset and until the biases
 are loaded after the next enable.
@@ -290,8 +291,11 @@ Operation
 Enable
 ~~~~~~
 
-With ``CTRL.ENABLE`` set, the encoder first loads the pass i biases of both
-directions into the lanes and then raises ``s_axis_tready``. Frames are then
+When ``CTRL.ENABLE`` is set, the encoder first loads the pass i biases into
+the lanes of each direction that is idle, and then raises ``s_axis_tready``. A
+direction that is still running loads them during its pass o, as in every
+step, and since memory writes are refused while busy its biases cannot have
+changed. Frames are then
 taken, stepped and sent as described in the specification's section Chunk
 sequencing. Clearing ``CTRL.ENABLE`` lowers ``s_axis_tready`` at the next
 frame boundary. No new forward step or reverse pass then starts, but a running
@@ -305,15 +309,16 @@ Restart
 
 A restart of stream ``s`` ends an utterance. It is requested through ``CTRL``
 and is also performed for both streams after every core reset. While it is
-pending, ``s_axis_tready`` is low at frame boundaries. The sequencer lets a
-running forward step or reverse pass of ``s`` finish and waits until the
-frames of every completed pass of ``s`` have been sent. It then discards the
-other frames of ``s`` in its ring and output buffer, clears the forward state
-of ``s`` to zero, and starts the frame numbering of ``s`` at 0.
-The other stream carries on. The host requests a restart after it has
-received the last output frame of an utterance, that is after frame ``24n+23``
-of the utterance's last chunk. A restart requested while a pass runs lets it
-finish and sends its frames.
+pending, ``s_axis_tready`` is low at frame boundaries, so a frame being
+received is completed first. The sequencer starts no new forward step or
+reverse pass of ``s``, lets a running one finish, then discards every frame of
+``s`` in its ring and output buffer that has not been sent, including a frame
+completed after the request. It writes zero to the forward state words of
+``s``, drops the lanes' copy if the forward lanes hold ``s``, and starts the
+frame numbering of ``s`` at 0. The other stream carries on, whether the
+encoder is enabled or not. The host requests a restart after it has received
+the last output frame of an utterance, that is frame ``24n+23`` of the
+utterance's last chunk.
 
 Simultaneous requests
 ~~~~~~~~~~~~~~~~~~~~~
@@ -326,7 +331,13 @@ Simultaneous requests
    * - register write to ``WEIGHT`` or ``PARAM`` while busy
      - dropped, ``ACCESS_ERR`` set
    * - restart of a stream while its reverse pass runs
-     - the pass completes and its frames are sent before the restart
+     - the pass completes, and its frames not yet sent are discarded
+   * - ``RESTART_x`` written with 1 in the cycle its previous restart completes
+     - the new request is taken and a second restart runs
+   * - ``STATUS.TUSER_ERR`` cleared in the cycle a mismatched beat sets it
+     - it stays set
+   * - ``CTRL.ENABLE`` set while a direction is running
+     - that direction keeps its biases, the idle one is loaded
    * - both streams complete a look-ahead in one cycle
      - cannot happen, since one input beat is accepted per cycle
    * - reverse passes of both streams ready
@@ -348,17 +359,19 @@ synchronizer in their own clock domain. Each must be held low for at least
 160 ns (four ``clk_reg`` periods) with both clocks running. They may be
 asserted alone or together, at any time.
 
-``rst_core_n`` alone clears all core state: ``CTRL`` is 0, the rings and
-output buffers are empty, frame numbering starts at 0, ``STATUS`` errors are
-clear, and after release a restart of both streams runs and clears the forward
-state. ``s_axis_tready`` and ``m_axis_tvalid`` are low from the assertion. The
+``rst_core_n`` alone clears all core state: ``CTRL.ENABLE`` is 0, the rings
+and output buffers are empty, frame numbering starts at 0, ``STATUS`` errors
+are clear, and after release a restart of both streams runs and clears the
+forward state. It takes under 100 ``clk_core`` cycles. ``s_axis_tready`` and ``m_axis_tvalid`` are low from the assertion. The
 memory macros are deselected at the first ``clk_core`` edge in reset, and
 their address, data and enable pins change only at clock edges, so stored
 weights and biases survive. A register access that is open when ``rst_core_n``
 falls ends with ``reg_ack`` and read data zero, and a write in it has been
-performed exactly once or not at all. While the core is in reset, and until
-the register port has seen it leave reset, a new access is not started: the
-request waits.
+performed exactly once or not at all. The register port side marks the core as
+in reset from the moment ``rst_core_n`` falls (asynchronously) until it has
+seen, through a synchronizer, the core leave reset and finish that restart.
+In that time no access is started: the request waits. The first access after
+a core reset therefore sees ``CTRL`` at 0 and ``STATUS.BUSY`` at 0.
 
 ``rst_reg_n`` alone clears the register port's handshake: ``reg_ack`` and
 ``reg_rdata`` are low and no access is open. The encoder and ``CTRL`` are not

@@ -166,9 +166,11 @@ and the next forward step only reads its state.
 Fixed latencies
 ---------------
 
-Both latencies are counted in ``clk_core`` edges to the edge that loads the
-lane operand input register, and are checked by assertions in the RTL, which
-run in every simulation.
+Both latencies are counted in ``clk_core`` edges after a reference edge, to
+the edge that loads the lane operand input register, and are checked by
+assertions in the RTL, which run in every simulation. The requirement's six
+cycles for the reverse start count the cycle in which the final beat is
+presented, so its limit is five edges after the edge that accepts it.
 
 .. list-table::
    :header-rows: 1
@@ -178,13 +180,13 @@ run in every simulation.
      - limit
      - stages
    * - gate loop
-     - the edge of the final accumulate of pass o
+     - the edge that loads the final accumulate of pass o
      - 5 edges, to ``h_t[0]`` in every lane's operand input, when the next step follows back to back
-     - sigmoid, multiply, round and saturate, gather, broadcast
+     - sigmoid (+1), multiply (+2), round and saturate (+3), gather (+4), broadcast (+5)
    * - reverse start
-     - the edge that accepts the final beat of frame ``24n+35``, with the reverse lanes idle
-     - 6 edges, to ``x[0]`` of that frame in the reverse lanes' operand input
-     - input register, ring address register, ring read, read data register, operand register, broadcast
+     - the edge that accepts the final beat of frame ``24n+35`` into the input register, with the reverse lanes idle
+     - 5 edges, to ``x[0]`` of that frame in the reverse lanes' operand input
+     - ring address register (+1), ring read (+2), read data register (+3), operand register (+4), broadcast (+5)
 
 Word 0 of the last look-ahead frame was written seven beats before its final
 beat, so the ring read does not wait for the final write. The weight fetch of
@@ -256,14 +258,19 @@ the ring. Ready passes are issued in the order in which they became ready,
 and a pass runs its 36 steps back to back. A reverse step whose output slot is
 still taken waits until the slot is sent.
 
-Input. ``s_axis_tready`` is high at a frame boundary only when both rings have
-a free slot, so a frame never stops half-written. A full ring always holds a
-ready reverse pass, so input is never held forever.
+Ring reads. Both directions read a stream's ring through its port 1. The
+reverse direction has priority, so its start latency holds, and a forward
+read that meets a reverse read waits a cycle.
+
+Input. ``s_axis_tready`` is high at a frame boundary only when, in both rings,
+the slot of the stream's next frame number is free, so a frame never stops
+half-written. A full ring always holds a ready reverse pass, so input is never
+held forever.
 
 Restart. As given in the chapter Interface. The sequencer stops taking input,
 lets the running work of the stream finish, clears its ring and output
-bookkeeping and its frame counter, and writes zero to its forward state words
-(or drops the lanes' copy when the lanes hold that stream).
+bookkeeping and its frame counter, writes zero to its forward state words, and
+drops the lanes' copy when the lanes hold that stream.
 
 Throughput
 ----------
@@ -276,7 +283,7 @@ frame, and are not the limit. The locked goal is at most 400 cycles per frame.
 The testbench's sustained workload runs both streams with a ready output for
 at least six reverse passes and prints ``FIGURE frame_cycles N``: the cycles
 from the first output frame of the first pass to the first output frame of
-the last pass, divided by 24 times the number of passes between them.
+the last pass, divided by 24 times the number of passes less one.
 Because output leaves in bursts of 24, a figure taken over all frames would
 hide a slow step (design review finding R6).
 
@@ -308,9 +315,13 @@ The ECO revision reads ``s_axis_tlast``, sampled with beat 7 of a frame, as
 the mark of an utterance's last frame ``t_e``. At the mark, every pass ``n``
 of that stream with ``24n <= t_e`` that has not yet run becomes ready, runs
 from frame ``min(24n+35, t_e)`` down to ``24n`` from a zero state, and emits
-frames ``24n`` to ``min(24n+23, t_e)``. The stream's input is held after the
-marked frame, and once its last pass has ended the stream is restarted as if
-the host had requested it, which sends the last frames first. Every frame received is emitted,
+frames ``24n`` to ``min(24n+23, t_e)``. The input is held after the marked frame
+(both streams', since they share the bus) until the stream's last pass has
+ended and its frames have been sent. The stream is then restarted as if the
+host had requested it, which now discards nothing. The hold lasts up to two
+reverse passes, about 19,000 cycles. In the ECO revision the host does not
+request restarts: ``RESTART_x`` reads 1 while the automatic restart is
+pending, and a write of 1 in that time joins it. Every frame received is emitted,
 and no padding is needed. The change is confined to ``rev_addr`` and
 ``chunk_seq``, with the per-stream pass start and end held in registers that
 the base revision already has.

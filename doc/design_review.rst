@@ -1,0 +1,185 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started,
+and again after a second reading of the plan. Each row gives the failing case
+that was shown, its severity, the fix now in the specification, and the test
+or run that covers it. Status gives what has been run.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Pen frames 0 to 32 arrive, then only microphone frames. With one forward queue in arrival order every microphone step waits behind pen frame 32, whose output slot frees only after pen pass 0, which needs pen frame 35. The microphone ring fills and the input stalls for good.
+     - serious
+     - One forward queue per stream. The forward direction takes the oldest queue head whose output slot is free.
+     - protocol model (cross-stream case); bench run ``stall``
+   * - R2
+     - Lanes placed in the channels beside their bank ports filled the top channel to 119% before any register.
+     - serious
+     - 15 um halos. The channels hold only read data and address registers, and the lanes sit in a lane band between the bank rows, in the spine and in the east region.
+     - per-region utilization at the first placement; per-channel congestion at every closure run
+   * - R3
+     - With 30 um halos the northwest read data pins had their nearest rows 926 to 1,314 um away, about 75 fF against a 27.56 fF limit.
+     - serious
+     - 15 um halos give the northwest channel about 47 um of rows, and every read data pin drives a register right across the halo.
+     - the floorplan check's read data distances; the electrical check on every read data net
+   * - R4
+     - The gate loop ended in the operand registers at cycle 5, and the broadcast added a sixth cycle before ``h_t`` reached a lane.
+     - serious
+     - Piecewise-linear activations with power-of-two slopes, so the loop is sigmoid, multiply, round and saturate, gather and broadcast. Both latencies are counted to the lane operand input register.
+     - assertions at named signals in the RTL, in every simulation; the 261-cycle step seen at the ports
+   * - R5
+     - At 30 lanes whole-unit ownership gives a 517-cycle step, and at 16 lanes a lane's two units lie in different banks.
+     - serious
+     - ``LANES`` is 32. Only 16 and 32 keep the step formula, and only 32 meets the throughput goal.
+     - cell count of the first synthesis; the bench's throughput figure
+   * - R6
+     - Output leaves in bursts of 24 frames, so a figure over all frames reads 399 for a design with 301-cycle steps.
+     - serious
+     - ``frame_cycles`` runs from the first output frame of the first pass to the first output frame of the last pass, over at least six passes with both streams.
+     - bench run ``workload`` (``FIGURE frame_cycles``)
+   * - R7
+     - After enable or a bias write the idle reverse lanes have no biases, and the 16th bias word arrives 15 cycles after the first operand.
+     - serious
+     - Each lane holds its next pass's bias. The pass i bias is loaded during pass o, and for both directions at enable, before ``s_axis_tready`` rises. Memory writes are accepted only while idle.
+     - bench run ``bias`` (first reverse pass after enable and after a reload); reverse start assertion
+   * - R8
+     - At about 1.05 mm2 of cells no L-shaped outline of the stated proportions within 7 mm2 reaches 55% over all its rows.
+     - serious
+     - Utilization is reported per region and overall. The lane regions are planned near 55%, and the overall figure stands against the target with this cause.
+     - the utilization report at the first placement and at RTL freeze
+   * - R9
+     - The plan put all port 0 pins on the bottom edge and all port 1 pins on the top.
+     - minor
+     - The pin description follows the LEF, and the rows in the 60 um gaps beside each macro hold the registers for its side pins.
+     - the floorplan script's pin report; the routing check
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Two padded pen utterances of 24 frames follow each other. The second starts at frame 36, so its chunk is misaligned, its last 12 real frames wait for input that never comes, and its forward state runs on from the first utterance.
+     - serious
+     - A per-stream restart (``CTRL``), given after an utterance's last output, discards the padding, clears the forward state and restarts frame numbering.
+     - bench runs ``interleave`` and ``smoke`` (two utterances per stream with a restart between)
+   * - S2
+     - With ``x[0..31]`` broadcast first in every pass, ``h_t[0]`` reaches the lanes at cycle 32 of the next step, 36 cycles after the final accumulate.
+     - serious
+     - The operand order is ``x[0]``, ``h[0..31]``, ``x[1..31]``, and the bank address generator maps each slot to its operand. ``h_t[0]`` arrives five cycles after the final accumulate and the step stays at 261 cycles.
+     - gate loop assertion at the lane operand input; the 261-cycle step at the ports
+   * - S3
+     - In the ECO revision a 30-frame utterance is followed at once by the next. The ring's release rule, fixed at multiples of 24, counts the new frames 30 to 47 as read by a pass that has already run.
+     - serious
+     - Frame numbering restarts at every restart, so chunk boundaries follow the utterance. The ECO revision holds the input after a marked frame and restarts the stream once its last pass has ended, within the sequencer and the reversal address generator.
+     - bench case ``eco`` on the ECO revision
+   * - S4
+     - A weight write while a reverse pass runs either steals a read cycle from four lanes or mixes old and new weights.
+     - serious
+     - One rule for every memory access: performed only while ``STATUS.BUSY`` is 0, otherwise dropped with ``ACCESS_ERR``. Clearing ``ENABLE`` lets the running pass finish.
+     - bench run ``regs``
+   * - S5
+     - A core reset during an acknowledged write clears the acknowledge while the request is still high, so the core repeats the write after reset. A register port reset can clear the held address while the core samples it.
+     - serious
+     - Payload registers have no reset. Each domain's reset is passed to the other. The core side takes a request only after it has seen it low. Reset effects and the 160 ns minimum length are specified.
+     - bench runs ``reset_core``, ``reset_reg`` and ``reset_sweep``
+   * - S6
+     - An asynchronous core reset clears the registers at the SRAM address and enable pins between clock edges, which can open two rows and overwrite stored weights.
+     - serious
+     - Macro pin registers have no reset and are fed by reset-cleared control, so a reset deselects the macros at the next clock edge.
+     - bench run ``reset_core`` (weights checked after the reset); structure of the pin registers in the RTL
+
+Review of the specification
+---------------------------
+
+The specification, which changed the operand order, added the restart and
+the forward state swap, was reviewed in the same way against the
+requirements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - A restart that waits for the frames of completed passes never ends when the encoder is disabled with forward steps still owed.
+     - serious
+     - A restart discards every frame of the stream that has not been sent, after the running step or pass ends.
+     - bench run ``regs`` (restart while disabled)
+   * - T2
+     - Restarting the stream the lanes hold only dropped the lanes' copy, so the state words kept an old state for the next swap.
+     - serious
+     - A restart always writes zero to the stream's state words and also drops the lanes' copy.
+     - bench run ``interleave`` (restart with the other stream running)
+   * - T3
+     - Both directions read a ring through port 1, so a forward read could delay the reverse start.
+     - serious
+     - The reverse direction has priority, and a forward read waits a cycle.
+     - reverse start assertion
+   * - T4
+     - Setting ``ENABLE`` again while a pass runs reloaded the pass i biases over the running pass's next-pass biases.
+     - serious
+     - Only an idle direction is loaded at enable.
+     - bench run ``bias``
+   * - T5
+     - In the ECO revision a host restart after the last frame could discard the next utterance's first beats.
+     - serious
+     - The host does not restart streams in the ECO revision, and a write joins the automatic restart. The global input hold is stated.
+     - bench case ``eco`` on the ECO revision
+   * - T6
+     - A register access could start in the two ``clk_reg`` cycles before the register side saw the core reset.
+     - minor
+     - The register side marks the core in reset asynchronously from ``rst_core_n``.
+     - bench run ``reset_sweep``
+   * - T7
+     - The first memory access after a core reset met the post-reset restart and was refused.
+     - minor
+     - The register side holds requests until that restart is over.
+     - bench run ``reset_core`` (access in the first cycle after reset)
+   * - T8
+     - A restart during a half-received frame left the frame's fate open.
+     - minor
+     - The frame is completed and discarded.
+     - bench run ``regs``
+   * - T9
+     - "A free slot" allowed a count that overwrote frame ``24n`` while pass ``n`` still read it.
+     - minor
+     - The slot of the next frame number must be free.
+     - protocol model; bench run ``workload``
+   * - T10
+     - Two same-cycle collisions had no stated outcome.
+     - minor
+     - Both are in the interface's table of simultaneous requests.
+     - bench run ``regs``
+   * - T11
+     - The throughput divisor could be read as the passes strictly between the first and the last.
+     - minor
+     - The divisor is 24 times the number of passes less one.
+     - bench run ``workload``
+   * - T12
+     - The two latencies counted their reference edge differently.
+     - minor
+     - Both count edges after a reference edge. The reverse start limit is five edges after the accepting edge.
+     - both assertions
