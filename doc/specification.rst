@@ -38,7 +38,7 @@ All values are two's complement integers with an implied scale.
    * - bias ``b``
      - 16
      - 2^-12
-     - -8 to 8
+     - -8 to 8 (exclusive)
    * - accumulator ``a``
      - 24
      - 2^-12
@@ -54,7 +54,7 @@ All values are two's complement integers with an implied scale.
    * - cell state ``c``
      - 16
      - 2^-12
-     - -8 to 8
+     - -8 to 8 (exclusive)
 
 Gate accumulation
 ~~~~~~~~~~~~~~~~~
