@@ -1,0 +1,1372 @@
+`timescale 1ns/1ps
+
+module blstm_enc_tb;
+
+  localparam int STEP_CYCLES = 261;
+  localparam int PASS_CYCLES = 36 * STEP_CYCLES;
+  localparam int PASS_MARGIN = 32;
+  localparam int QUEUED_PASS_MARGIN = 16;
+  localparam real FRAME_CYCLES_GOAL = 400.0;
+  localparam int WORKLOAD_PASSES = 6;
+  localparam int ACK_CYCLES = 16;
+  localparam int ACK_CYCLES_NEAR_RESET = 64;
+  localparam int RESET_SETTLE_CYCLES = 8;
+  localparam real RESET_NS = 160.0;
+  localparam int STREAM_FRAMES = 4096;
+  localparam int INPUT_FRAMES = 8192;
+  localparam int PASSES = 1024;
+  localparam int IDLE_CYCLES = 40000;
+  localparam longint CYCLE_LIMIT = 3000000;
+
+  localparam logic [12:0] PARAM_BASE = 13'h1000;
+  localparam logic [12:0] CTRL_ADDRESS = 13'h1100;
+  localparam logic [12:0] STATUS_ADDRESS = 13'h1101;
+
+  localparam logic [31:0] ENABLE = 32'h1;
+  localparam logic [31:0] RESTART_PEN = 32'h2;
+  localparam logic [31:0] RESTART_MIC = 32'h4;
+  localparam logic [31:0] RESTARTS = 32'h6;
+  localparam logic [31:0] BUSY = 32'h1;
+  localparam logic [31:0] ACCESS_ERR = 32'h2;
+  localparam logic [31:0] TUSER_ERR = 32'h4;
+
+  // ports
+  logic        clk_core = 1'b0;
+  logic        clk_reg = 1'b0;
+  logic        rst_core_n = 1'b1;
+  logic        rst_reg_n = 1'b1;
+  logic [31:0] s_axis_tdata = '0;
+  logic        s_axis_tvalid = 1'b0;
+  logic        s_axis_tready;
+  logic        s_axis_tuser = 1'b0;
+  logic        s_axis_tlast = 1'b0;
+  logic [63:0] m_axis_tdata;
+  logic        m_axis_tvalid;
+  logic        m_axis_tready = 1'b0;
+  logic        m_axis_tuser;
+  logic        m_axis_tlast;
+  logic        reg_req = 1'b0;
+  logic        reg_we = 1'b0;
+  logic [12:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  logic [31:0] reg_rdata;
+  logic        reg_ack;
+  logic        scan_en = 1'b0;
+  logic        scan_mode = 1'b0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  blstm_enc dut (
+    .clk_core      (clk_core),
+    .clk_reg       (clk_reg),
+    .rst_core_n    (rst_core_n),
+    .rst_reg_n     (rst_reg_n),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tready (s_axis_tready),
+    .s_axis_tuser  (s_axis_tuser),
+    .s_axis_tlast  (s_axis_tlast),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tready (m_axis_tready),
+    .m_axis_tuser  (m_axis_tuser),
+    .m_axis_tlast  (m_axis_tlast),
+    .reg_req       (reg_req),
+    .reg_we        (reg_we),
+    .reg_addr      (reg_addr),
+    .reg_wdata     (reg_wdata),
+    .reg_rdata     (reg_rdata),
+    .reg_ack       (reg_ack),
+    .scan_en       (scan_en),
+    .scan_mode     (scan_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // run settings
+  string test_name = "";
+  string case_name = "";
+  string expect_name = "expect_base.hex";
+  bit eco_revision = 1'b0;
+  real core_period_ns = 9.62;
+  real reg_period_ns = 40.0;
+  real run_reg_period_ns = 40.0;
+  real load_period_ns = 7.3;
+  int gap_percent = 0;
+  int ready_percent = 100;
+  int long_stalls = 0;
+  string traffic_reset_kind = "";
+  int tuser_flip_frame = -1;
+  int disable_frame = -1;
+  bit check_latency = 1'b0;
+  bit failed = 1'b0;
+  bit powered = 1'b0;
+
+  longint core_cycle = 0;
+  longint reg_cycle = 0;
+  longint progress = 0;
+
+  // clocks
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    forever begin
+      #(core_period_ns / 2.0);
+      if (!clk_core) core_cycle++;
+      clk_core = !clk_core;
+    end
+  end
+
+  initial begin
+    #1.7;
+    forever begin
+      #(reg_period_ns / 2.0);
+      if (!clk_reg) reg_cycle++;
+      clk_reg = !clk_reg;
+    end
+  end
+
+  // the bench drives and reads its handshakes a tenth of a cycle after each edge
+  task automatic after_core_edges(input int count);
+    repeat (count) @(posedge clk_core);
+    #(core_period_ns * 0.1);
+  endtask
+
+  task automatic after_reg_edges(input int count);
+    repeat (count) @(posedge clk_reg);
+    #(reg_period_ns * 0.1);
+  endtask
+
+  function automatic void fail(input string message);
+    if (!failed) begin
+      $display("BENCH FAIL %s: %s (at %0.1f ns, core cycle %0d)", test_name, message, $realtime, core_cycle);
+    end
+    failed = 1'b1;
+    $finish;
+  endfunction
+
+  // random draws, one sequence per use
+  int unsigned random_state [0:3] = '{32'h1234_5678, 32'h9abc_def1, 32'h0f1e_2d3c, 32'h7a6b_5c4d};
+
+  function automatic int unsigned draw(input int which);
+    int unsigned value;
+    value = random_state[which];
+    value ^= value << 13;
+    value ^= value >> 17;
+    value ^= value << 5;
+    random_state[which] = value;
+    return value;
+  endfunction
+
+  // case images
+  logic [31:0] file_words [$];
+  logic [31:0] weight_image [$];
+  logic [31:0] param_image [$];
+  logic [31:0] param2_image [$];
+  logic [31:0] input_image [$];
+  logic [31:0] expect_image [$];
+  int frame_total = 0;
+
+  task automatic read_hex(input string path, input bit required);
+    int file;
+    int code;
+    string line;
+    logic [31:0] word;
+    file_words.delete();
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      if (required) fail($sformatf("cannot open %s", path));
+      return;
+    end
+    while (!$feof(file)) begin
+      line = "";
+      code = $fgets(line, file);
+      if (code == 0) break;
+      if (line.len() >= 2 && line.substr(0, 1) == "//") continue;
+      if ($sscanf(line, "%h", word) == 1) file_words.push_back(word);
+    end
+    $fclose(file);
+  endtask
+
+  function automatic logic [31:0] input_control(input int frame);
+    return input_image[1 + 9 * frame];
+  endfunction
+
+  function automatic int expect_stream(input int frame);
+    return int'(expect_image[1 + 17 * frame][0]);
+  endfunction
+
+  function automatic int expect_number(input int frame);
+    return int'(expect_image[1 + 17 * frame][15:4]);
+  endfunction
+
+  function automatic int expect_segment(input int frame);
+    return int'(expect_image[1 + 17 * frame][31:16]);
+  endfunction
+
+  function automatic string stream_name(input int stream);
+    return stream == 0 ? "pen" : "mic";
+  endfunction
+
+  // frames an utterance of this length sends
+  function automatic int emitted(input int length, input bit marked);
+    if (eco_revision && marked) return length;
+    if (length < 36) return 0;
+    return 24 * ((length - 12) / 24);
+  endfunction
+
+  // expected frames per stream
+  int expect_index [0:1][0:STREAM_FRAMES-1];
+  int expect_total [0:1] = '{0, 0};
+  int expect_head [0:1] = '{0, 0};
+  int segment_now = 0;
+  int wait_target [0:1][0:INPUT_FRAMES-1];
+
+  function automatic int entries_before(input int stream, input int segment);
+    int count = 0;
+    for (int k = 0; k < expect_total[stream]; k++) begin
+      if (expect_segment(expect_index[stream][k]) < segment) count++;
+    end
+    return count;
+  endfunction
+
+  function automatic int entries_in(input int stream, input int segment);
+    int count = 0;
+    for (int k = 0; k < expect_total[stream]; k++) begin
+      if (expect_segment(expect_index[stream][k]) == segment) count++;
+    end
+    return count;
+  endfunction
+
+  task automatic check_segment(input int segment, input int stream, input int sent, input bit last);
+    int listed;
+    listed = entries_in(stream, segment);
+    if (last ? listed != sent : listed > sent) begin
+      fail($sformatf("%s lists %0d %s frames in segment %0d, the input gives %0d",
+                     expect_name, listed, stream_name(stream), segment, sent));
+    end
+  endtask
+
+  task automatic prepare_case();
+    string folder;
+    int expect_frames;
+    int segment;
+    int length [0:1];
+    int closed [0:1];
+    int earlier [0:1];
+    logic [31:0] control;
+
+    folder = {"tests/cases/", case_name, "/"};
+    read_hex({folder, "weights.hex"}, 1'b1);
+    weight_image = file_words;
+    read_hex({folder, "params.hex"}, 1'b1);
+    param_image = file_words;
+    read_hex({folder, "params2.hex"}, 1'b0);
+    param2_image = file_words;
+    read_hex({folder, "input.hex"}, 1'b1);
+    input_image = file_words;
+    read_hex({folder, expect_name}, 1'b1);
+    expect_image = file_words;
+
+    if (weight_image.size() != 4096) fail($sformatf("weights.hex holds %0d words, not 4096", weight_image.size()));
+    if (param_image.size() != 128) fail($sformatf("params.hex holds %0d words, not 128", param_image.size()));
+    frame_total = int'(input_image[0]);
+    if (input_image.size() != 1 + 9 * frame_total || frame_total > INPUT_FRAMES) begin
+      fail($sformatf("input.hex holds %0d words for %0d frames", input_image.size(), frame_total));
+    end
+    expect_frames = int'(expect_image[0]);
+    if (expect_image.size() != 1 + 17 * expect_frames) begin
+      fail($sformatf("%s holds %0d words for %0d frames", expect_name, expect_image.size(), expect_frames));
+    end
+
+    for (int j = 0; j < expect_frames; j++) begin
+      int s;
+      s = expect_stream(j);
+      if (expect_total[s] >= STREAM_FRAMES) fail("too many expected frames for the bench");
+      expect_index[s][expect_total[s]] = j;
+      expect_total[s]++;
+    end
+
+    // outputs each stream must have sent before a restart or bias reload at frame i
+    segment = 0;
+    for (int s = 0; s < 2; s++) begin
+      length[s] = 0;
+      closed[s] = 0;
+      earlier[s] = 0;
+    end
+    for (int i = 0; i < frame_total; i++) begin
+      int s;
+      control = input_control(i);
+      s = int'(control[0]);
+      if (control[3]) begin
+        for (int t = 0; t < 2; t++) check_segment(segment, t, closed[t] + emitted(length[t], 1'b0), 1'b0);
+        segment++;
+        for (int t = 0; t < 2; t++) begin
+          earlier[t] = entries_before(t, segment);
+          closed[t] = 0;
+          length[t] = 0;
+        end
+      end
+      if (int'(control[31:16]) != segment) fail($sformatf("input frame %0d names segment %0d", i, control[31:16]));
+      if (control[4]) begin
+        if (param2_image.size() != 128) fail("a bias reload is marked, but params2.hex does not hold 128 words");
+        for (int t = 0; t < 2; t++) begin
+          closed[t] += emitted(length[t], 1'b0);
+          length[t] = 0;
+        end
+      end
+      if (control[2]) begin
+        closed[s] += emitted(length[s], 1'b0);
+        length[s] = 0;
+      end
+      for (int t = 0; t < 2; t++) wait_target[t][i] = earlier[t] + closed[t];
+      length[s]++;
+      if (eco_revision && control[1]) begin
+        closed[s] += emitted(length[s], 1'b1);
+        length[s] = 0;
+      end
+    end
+    for (int t = 0; t < 2; t++) check_segment(segment, t, closed[t] + emitted(length[t], 1'b0), 1'b1);
+    $display("case %s: %0d input frames, %0d pen and %0d mic frames expected", case_name, frame_total,
+             expect_total[0], expect_total[1]);
+  endtask
+
+  // register port monitor
+  bit reg_open = 1'b0;
+  bit reg_open_write = 1'b0;
+  bit reg_near_reset = 1'b0;
+  bit reg_ack_before = 1'b0;
+  longint reg_start = 0;
+  longint reg_release = -1000;
+  int reg_reset_count = 0;
+  int reg_ack_worst = 0;
+  longint reg_ack_cycle = -1;
+  logic [31:0] reg_ack_data = '0;
+
+  always @(posedge rst_core_n or posedge rst_reg_n) begin
+    reg_release = reg_cycle;
+  end
+
+  always @(negedge rst_reg_n) begin
+    reg_reset_count++;
+  end
+
+  bit reg_cut = 1'b0;
+  longint reg_cut_cycle = 0;
+  longint core_fall_cycle = -1000;
+
+  always @(negedge rst_core_n) begin
+    core_fall_cycle = reg_cycle;
+    if (reg_open) begin
+      reg_near_reset = 1'b1;
+      reg_cut = 1'b1;
+      reg_cut_cycle = reg_cycle;
+    end
+  end
+
+  always @(posedge clk_reg) begin
+    if (powered) begin
+      if (!rst_reg_n) begin
+        if (reg_ack !== 1'b0 || reg_rdata !== '0) fail("reg_ack or reg_rdata is high in register port reset");
+        reg_open = 1'b0;
+        reg_ack_before = 1'b0;
+      end else begin
+        if ($isunknown(reg_ack)) fail("reg_ack is unknown");
+        if (reg_ack) begin
+          if (!reg_open) fail($sformatf("reg_ack with no access open, %0d clk_reg cycles after a reset was released",
+                                        reg_cycle - reg_release));
+          if (reg_ack_before) fail("reg_ack is high for more than one cycle");
+          if ($isunknown(reg_rdata)) fail("reg_rdata is unknown in reg_ack");
+          if (reg_open_write && reg_rdata != '0) begin
+            fail($sformatf("reg_rdata is %h in the reg_ack of a write", reg_rdata));
+          end
+          // the limit in clk_reg cycles holds at the specified period, and not with the faster load clock
+          if (!reg_near_reset && reg_period_ns > 39.6) begin
+            if (reg_cycle - reg_start > ACK_CYCLES) begin
+              fail($sformatf("reg_ack came %0d clk_reg cycles after the start", reg_cycle - reg_start));
+            end
+            if (reg_cycle - reg_start > reg_ack_worst) reg_ack_worst = int'(reg_cycle - reg_start);
+          end
+          reg_open = 1'b0;
+          reg_ack_cycle = reg_cycle;
+          reg_ack_data = reg_rdata;
+          progress++;
+        end else begin
+          if (reg_rdata !== '0) fail($sformatf("reg_rdata is %h outside reg_ack", reg_rdata));
+          if (reg_open) begin
+            if (reg_cycle - reg_start > ACK_CYCLES_NEAR_RESET) fail("an access near a reset has no reg_ack");
+          end else if (reg_req && rst_core_n) begin
+            reg_open = 1'b1;
+            reg_cut = 1'b0;
+            reg_start = reg_cycle;
+            reg_open_write = reg_we;
+            reg_near_reset = reg_cycle - reg_release < RESET_SETTLE_CYCLES;
+          end else if (reg_req && reg_cycle - core_fall_cycle <= 2) begin
+            // the port learns of a core reset through its synchronizer, so an access can start in these two edges
+            reg_open = 1'b1;
+            reg_cut = 1'b1;
+            reg_cut_cycle = core_fall_cycle;
+            reg_start = reg_cycle;
+            reg_open_write = reg_we;
+            reg_near_reset = 1'b1;
+          end
+        end
+        reg_ack_before = reg_ack;
+      end
+    end
+  end
+
+  // register port driver
+  bit may_be_enabled = 1'b0;
+  bit enabled = 1'b0;
+  int enable_generation = 0;
+  longint enable_cycle = 0;
+  bit restart_window = 1'b0;
+  longint restart_acked = 0;
+  longint restart_ready = -1;
+
+  task automatic clear_enable_later(input int generation);
+    after_core_edges(2);
+    if (generation == enable_generation) may_be_enabled = 1'b0;
+  endtask
+
+  task automatic reg_access(input bit write, input logic [12:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data, output bit acked, input bit keep_request);
+    int resets;
+    resets = reg_reset_count;
+    if (write && address == CTRL_ADDRESS && data[0]) begin
+      may_be_enabled = 1'b1;
+      enable_generation++;
+    end
+    reg_req = 1'b1;
+    reg_we = write;
+    reg_addr = address;
+    reg_wdata = write ? data : draw(2);
+    acked = 1'b0;
+    read_data = '0;
+    while (!acked && resets == reg_reset_count) begin
+      after_reg_edges(1);
+      if (reg_ack_cycle == reg_cycle && resets == reg_reset_count) begin
+        acked = 1'b1;
+        read_data = reg_ack_data;
+      end
+    end
+    if (!keep_request || !acked) begin
+      reg_req = 1'b0;
+      reg_wdata = draw(2);
+    end
+    if (acked && write && address == CTRL_ADDRESS) begin
+      if (data[0] && !enabled) enable_cycle = core_cycle;
+      enabled = data[0];
+      if (!data[0]) begin
+        fork
+          clear_enable_later(enable_generation);
+        join_none
+      end
+      if ((data & RESTARTS) != '0) begin
+        restart_window = 1'b1;
+        restart_acked = core_cycle;
+        restart_ready = -1;
+      end
+    end
+  endtask
+
+  task automatic reg_write(input logic [12:0] address, input logic [31:0] data);
+    logic [31:0] read_data;
+    bit acked;
+    reg_access(1'b1, address, data, read_data, acked, 1'b0);
+    if (!acked) fail($sformatf("write of %h to %h was not acknowledged", data, address));
+  endtask
+
+  task automatic reg_read(input logic [12:0] address, output logic [31:0] data);
+    bit acked;
+    reg_access(1'b0, address, '0, data, acked, 1'b0);
+    if (!acked) fail($sformatf("read of %h was not acknowledged", address));
+  endtask
+
+  task automatic reg_expect(input logic [12:0] address, input logic [31:0] value, input string what);
+    logic [31:0] data;
+    reg_read(address, data);
+    if (data !== value) fail($sformatf("%s: %h reads %h, expected %h", what, address, data, value));
+  endtask
+
+  task automatic load_words(input logic [12:0] base, input int image);
+    logic [31:0] read_data;
+    bit acked;
+    int count;
+    count = image == 0 ? 4096 : 128;
+    for (int w = 0; w < count; w++) begin
+      logic [31:0] word;
+      word = image == 0 ? weight_image[w] : image == 1 ? param_image[w] : param2_image[w];
+      reg_access(1'b1, base + 13'(w), word, read_data, acked, w != count - 1);
+      if (!acked) fail($sformatf("load write to %h was not acknowledged", base + 13'(w)));
+    end
+  endtask
+
+  task automatic wait_idle();
+    logic [31:0] status;
+    longint deadline;
+    deadline = core_cycle + 4 * PASS_CYCLES;
+    do begin
+      reg_read(STATUS_ADDRESS, status);
+      if (core_cycle > deadline) begin
+        fail($sformatf("STATUS.BUSY did not fall (pen %0d of %0d and mic %0d of %0d frames received)", expect_head[0],
+                       expect_total[0], expect_head[1], expect_total[1]));
+      end
+    end while (status[0]);
+  endtask
+
+  task automatic wait_restart();
+    logic [31:0] control;
+    longint raised;
+    longint deadline;
+    deadline = core_cycle + 4 * PASS_CYCLES;
+    do begin
+      raised = core_cycle;
+      reg_read(CTRL_ADDRESS, control);
+      if ((control & RESTARTS) != '0 && restart_ready >= 0 && restart_ready < raised) begin
+        fail("s_axis_tready was high at a frame boundary while a restart was pending");
+      end
+      if (core_cycle > deadline) fail("a restart was not done");
+    end while ((control & RESTARTS) != '0);
+    restart_window = 1'b0;
+  endtask
+
+  task automatic load_case();
+    reg_period_ns = load_period_ns;
+    load_words(13'h0000, 0);
+    load_words(PARAM_BASE, 1);
+    reg_period_ns = run_reg_period_ns;
+    for (int k = 0; k < 8; k++) begin
+      int w;
+      w = int'(draw(3) % 4096);
+      reg_expect(13'(w), weight_image[w], "weight read back");
+    end
+    reg_expect(PARAM_BASE, param_image[0], "bias read back");
+    reg_expect(PARAM_BASE + 13'd127, param_image[127], "bias read back");
+    reg_expect(STATUS_ADDRESS, '0, "STATUS after the load");
+  endtask
+
+  // input monitor
+  int in_beat = 0;
+  logic in_stream = 1'b0;
+  longint in_taken_cycle = -1;
+  int in_number [0:1] = '{0, 0};
+  longint lookahead_cycle [0:1][0:PASSES-1];
+  int lookahead_head [0:1] = '{0, 0};
+  int lookahead_tail [0:1] = '{0, 0};
+  int lookahead_order [$];
+
+  function automatic void forget_stream(input int stream);
+    int kept [$];
+    in_number[stream] = 0;
+    lookahead_head[stream] = lookahead_tail[stream];
+    foreach (lookahead_order[k]) begin
+      if (lookahead_order[k] != stream) kept.push_back(lookahead_order[k]);
+    end
+    lookahead_order = kept;
+  endfunction
+
+  always @(posedge clk_core) begin
+    if (powered) begin
+      if (!rst_core_n) begin
+        if (s_axis_tready !== 1'b0) fail("s_axis_tready is high in core reset");
+        in_beat = 0;
+      end else begin
+        if ($isunknown(s_axis_tready)) fail("s_axis_tready is unknown");
+        if (in_beat != 0 && !s_axis_tready) fail($sformatf("s_axis_tready fell after beat %0d of a frame", in_beat));
+        if (in_beat == 0 && s_axis_tready) begin
+          if (!may_be_enabled) fail("s_axis_tready is high at a frame boundary with CTRL.ENABLE clear");
+          if (restart_window && restart_ready < 0 && core_cycle > restart_acked + 2) restart_ready = core_cycle;
+        end
+        if (s_axis_tvalid && s_axis_tready) begin
+          progress++;
+          in_taken_cycle = core_cycle;
+          if (in_beat == 0) in_stream = s_axis_tuser;
+          in_beat++;
+          if (in_beat == 8) begin
+            int s;
+            int n;
+            s = int'(in_stream);
+            n = in_number[s];
+            in_beat = 0;
+            in_number[s]++;
+            if (n >= 35 && (n - 35) % 24 == 0) begin
+              lookahead_cycle[s][lookahead_tail[s] % PASSES] = core_cycle;
+              lookahead_tail[s]++;
+              lookahead_order.push_back(s);
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // output monitor
+  logic [63:0] out_beats [0:7];
+  int out_beat = 0;
+  logic out_stream = 1'b0;
+  bit out_held = 1'b0;
+  logic [63:0] out_held_data = '0;
+  logic out_held_user = 1'b0;
+  logic out_held_last = 1'b0;
+  longint out_first_cycle = 0;
+  longint pass_cycle [0:PASSES-1];
+  int pass_total = 0;
+  longint last_pass_cycle = 0;
+  int latency_worst = -1;
+  int queued_latency_worst = -1;
+  int frames_matched = 0;
+
+  task automatic pass_sent(input int stream, input int number);
+    longint ready;
+    longint start;
+    int latency;
+    int limit;
+    if (lookahead_head[stream] == lookahead_tail[stream]) begin
+      fail($sformatf("%s frame %0d was sent before its look-ahead frame %0d was taken", stream_name(stream),
+                     number, number + 35));
+    end
+    ready = lookahead_cycle[stream][lookahead_head[stream] % PASSES];
+    lookahead_head[stream]++;
+
+    // with a ready output, passes leave in the order their look-ahead frames were taken
+    foreach (lookahead_order[k]) begin
+      if (lookahead_order[k] == stream) begin
+        if (k != 0 && check_latency) begin
+          fail($sformatf("%s frame %0d left before the pass of %s whose look-ahead was taken first",
+                         stream_name(stream), number, stream_name(lookahead_order[0])));
+        end
+        lookahead_order.delete(k);
+        break;
+      end
+    end
+    // a pass queued behind another starts as that one ends, just before the other's first frame leaves
+    if (ready > last_pass_cycle) begin
+      start = ready;
+      limit = PASS_CYCLES + PASS_MARGIN;
+    end else begin
+      start = last_pass_cycle;
+      limit = PASS_CYCLES + QUEUED_PASS_MARGIN;
+    end
+    latency = int'(out_first_cycle - start);
+    if (ready > enable_cycle) begin
+      if (ready > last_pass_cycle && latency > latency_worst) latency_worst = latency;
+      if (ready <= last_pass_cycle && latency > queued_latency_worst) queued_latency_worst = latency;
+      if (check_latency && latency > limit) begin
+        fail($sformatf("%s frame %0d left %0d cycles after its pass could start, limit %0d", stream_name(stream),
+                       number, latency, limit));
+      end
+    end
+    if (pass_total < PASSES) pass_cycle[pass_total] = out_first_cycle;
+    pass_total++;
+    last_pass_cycle = out_first_cycle;
+  endtask
+
+  task automatic frame_received();
+    int s;
+    int j;
+    int base;
+    s = int'(out_stream);
+    while (expect_head[s] < expect_total[s] && expect_segment(expect_index[s][expect_head[s]]) < segment_now) begin
+      expect_head[s]++;
+    end
+    if (expect_head[s] >= expect_total[s]) begin
+      fail($sformatf("%s sent a frame beyond the %0d expected", stream_name(s), expect_total[s]));
+      return;
+    end
+    j = expect_index[s][expect_head[s]];
+    base = 2 + 17 * j;
+    for (int b = 0; b < 8; b++) begin
+      logic [63:0] wanted;
+      wanted = {expect_image[base + 2 * b + 1], expect_image[base + 2 * b]};
+      if (out_beats[b] !== wanted) begin
+        for (int k = 0; k < 8; k++) begin
+          if (out_beats[b][8*k +: 8] !== wanted[8*k +: 8]) begin
+            $display("first mismatch: %s frame %0d (segment %0d), byte %0d (%s h[%0d]): got %h, expected %h",
+                     stream_name(s), expect_number(j), expect_segment(j), 8 * b + k, b < 4 ? "forward" : "reverse",
+                     (8 * b + k) % 32, out_beats[b][8*k +: 8], wanted[8*k +: 8]);
+            break;
+          end
+        end
+        $display("beat %0d: got %h, expected %h", b, out_beats[b], wanted);
+        fail($sformatf("%s frame %0d differs from the model after %0d matching frames", stream_name(s),
+                       expect_number(j), frames_matched));
+        return;
+      end
+    end
+    expect_head[s]++;
+    frames_matched++;
+    if (!eco_revision && expect_number(j) % 24 == 0) pass_sent(s, expect_number(j));
+  endtask
+
+  always @(posedge clk_core) begin
+    if (powered) begin
+      if (!rst_core_n) begin
+        if (m_axis_tvalid !== 1'b0) fail("m_axis_tvalid is high in core reset");
+        out_beat = 0;
+        out_held = 1'b0;
+      end else begin
+        if ($isunknown(m_axis_tvalid)) fail("m_axis_tvalid is unknown");
+        if (out_held) begin
+          if (!m_axis_tvalid) fail("m_axis_tvalid fell before the beat was taken");
+          if (m_axis_tdata !== out_held_data || m_axis_tuser !== out_held_user || m_axis_tlast !== out_held_last) begin
+            fail("m_axis data, user or last changed while the beat waited for m_axis_tready");
+          end
+        end
+        if (m_axis_tvalid) begin
+          if ($isunknown({m_axis_tdata, m_axis_tuser, m_axis_tlast})) fail("m_axis beat has unknown bits");
+          if (out_beat == 0 && !out_held) out_first_cycle = core_cycle;
+          if (out_beat != 0 && m_axis_tuser !== out_stream) begin
+            fail($sformatf("m_axis_tuser changed at beat %0d", out_beat));
+          end
+          if (m_axis_tlast !== (out_beat == 7)) begin
+            fail($sformatf("m_axis_tlast is %b on beat %0d", m_axis_tlast, out_beat));
+          end
+          if (m_axis_tready) begin
+            progress++;
+            if (out_beat == 0) out_stream = m_axis_tuser;
+            out_beats[out_beat] = m_axis_tdata;
+            out_beat++;
+            out_held = 1'b0;
+            if (out_beat == 8) begin
+              out_beat = 0;
+              frame_received();
+            end
+          end else begin
+            out_held = 1'b1;
+            out_held_data = m_axis_tdata;
+            out_held_user = m_axis_tuser;
+            out_held_last = m_axis_tlast;
+          end
+        end
+      end
+    end
+  end
+
+  // output ready
+  int stall_left = 0;
+  int stalls_left = 0;
+  longint next_stall = 0;
+
+  initial begin
+    forever begin
+      after_core_edges(1);
+      if (stall_left > 0) begin
+        stall_left--;
+        m_axis_tready = 1'b0;
+      end else if (stalls_left > 0 && next_stall > 0 && core_cycle >= next_stall) begin
+        stalls_left--;
+        stall_left = 10000 + int'(draw(1) % 5000);
+        next_stall = core_cycle + 20000 + longint'(draw(1) % 10000);
+        $display("m_axis_tready held low for %0d cycles from core cycle %0d", stall_left + 1, core_cycle);
+        m_axis_tready = 1'b0;
+      end else begin
+        m_axis_tready = ready_percent >= 100 || int'(draw(1) % 100) < ready_percent;
+      end
+    end
+  end
+
+  // watchdog
+  longint progress_seen = 0;
+  longint idle_cycles = 0;
+
+  always @(posedge clk_core) begin
+    if (progress != progress_seen) begin
+      progress_seen = progress;
+      idle_cycles = 0;
+    end else begin
+      idle_cycles++;
+    end
+    if (idle_cycles > IDLE_CYCLES) begin
+      fail($sformatf("no beat or register access for %0d cycles (pen %0d of %0d and mic %0d of %0d frames received)",
+                     IDLE_CYCLES, expect_head[0], expect_total[0], expect_head[1], expect_total[1]));
+    end
+    if (core_cycle > CYCLE_LIMIT) fail("the run exceeded its cycle limit");
+  end
+
+  // resets
+  task automatic assert_resets(input bit core, input bit register);
+    if (core) begin
+      rst_core_n = 1'b0;
+      segment_now++;
+      for (int s = 0; s < 2; s++) forget_stream(s);
+      may_be_enabled = 1'b0;
+      enabled = 1'b0;
+      enable_generation++;
+      restart_window = 1'b0;
+    end
+    if (register) rst_reg_n = 1'b0;
+    #1;
+    if (core && (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0)) begin
+      fail("s_axis_tready or m_axis_tvalid stayed high after rst_core_n fell");
+    end
+    if (register && (reg_ack !== 1'b0 || reg_rdata !== '0)) begin
+      fail("reg_ack or reg_rdata stayed high after rst_reg_n fell");
+    end
+    #(RESET_NS - 1.0);
+    rst_core_n = 1'b1;
+    rst_reg_n = 1'b1;
+  endtask
+
+  // outputs are judged once both clocks have ticked in reset, since a random start state may hold a reset net low
+  // with no edge for the asynchronous clear to act on
+  task automatic power_on();
+    #1;
+    rst_core_n = 1'b0;
+    rst_reg_n = 1'b0;
+    fork
+      after_core_edges(2);
+      after_reg_edges(2);
+    join
+    powered = 1'b1;
+    #(RESET_NS - $realtime + 1.0);
+    rst_reg_n = 1'b1;
+    #13.3;
+    rst_core_n = 1'b1;
+    wait_idle();
+    reg_expect(CTRL_ADDRESS, '0, "CTRL after reset");
+    reg_expect(STATUS_ADDRESS, '0, "STATUS after reset");
+  endtask
+
+  // input driver
+  bit send_done = 1'b0;
+
+  task automatic send_frame(input int frame);
+    logic [31:0] control;
+    int s;
+    int segment;
+    control = input_control(frame);
+    s = int'(control[0]);
+    segment = segment_now;
+    send_done = 1'b0;
+    for (int beat = 0; beat < 8; beat++) begin
+      while (gap_percent > 0 && int'(draw(0) % 100) < gap_percent) begin
+        s_axis_tvalid = 1'b0;
+        s_axis_tdata = draw(0);
+        after_core_edges(1);
+      end
+      s_axis_tvalid = 1'b1;
+      s_axis_tdata = input_image[2 + 9 * frame + beat];
+      s_axis_tuser = (frame == tuser_flip_frame && beat >= 4) ? !control[0] : control[0];
+      s_axis_tlast = beat == 7 && control[1];
+      do begin
+        after_core_edges(1);
+        if (!rst_core_n || segment_now != segment) begin
+          s_axis_tvalid = 1'b0;
+          s_axis_tlast = 1'b0;
+          send_done = 1'b1;
+          return;
+        end
+      end while (in_taken_cycle != core_cycle);
+      if (frame == disable_frame && beat == 3) begin
+        s_axis_tvalid = 1'b0;
+        reg_write(CTRL_ADDRESS, '0);
+        after_core_edges(4);
+      end
+    end
+    s_axis_tvalid = 1'b0;
+    s_axis_tlast = 1'b0;
+    send_done = 1'b1;
+  endtask
+
+  task automatic wait_outputs(input int stream, input int target);
+    while (expect_head[stream] < target) after_core_edges(1);
+  endtask
+
+  task automatic restart_streams(input logic [31:0] restarts);
+    reg_write(CTRL_ADDRESS, ENABLE | restarts);
+    wait_restart();
+    if (restarts[1]) forget_stream(0);
+    if (restarts[2]) forget_stream(1);
+  endtask
+
+  task automatic bias_reload(input int frame);
+    wait_outputs(0, wait_target[0][frame]);
+    wait_outputs(1, wait_target[1][frame]);
+    reg_write(CTRL_ADDRESS, '0);
+    wait_idle();
+    load_words(PARAM_BASE, 2);
+    reg_expect(PARAM_BASE + 13'd5, param2_image[5], "bias read back");
+    reg_expect(STATUS_ADDRESS, '0, "STATUS after the bias reload");
+    restart_streams(RESTART_PEN | RESTART_MIC);
+  endtask
+
+  // a core reset mark: the reset falls inside the frame before it or during the pass that follows
+  bit traffic_reset_done = 1'b0;
+
+  task automatic traffic_reset();
+    logic [31:0] status;
+    string what;
+    if (traffic_reset_kind == "core") begin
+      wait (in_beat != 0 || send_done);
+      after_core_edges(3);
+    end else begin
+      wait (send_done);
+      after_core_edges(12000);
+    end
+    if (traffic_reset_kind == "both") begin
+      what = "core and register port resets";
+    end else begin
+      what = "core reset";
+    end
+    $display("%s at %0.1f ns, %0d pen and %0d mic frames received", what, $realtime, expect_head[0], expect_head[1]);
+    assert_resets(1'b1, traffic_reset_kind == "both");
+    reg_read(STATUS_ADDRESS, status);
+    if ((status & ~BUSY) != '0) fail($sformatf("STATUS reads %h right after the core reset", status));
+    reg_expect(CTRL_ADDRESS, '0, "CTRL after the core reset");
+    traffic_reset_done = 1'b1;
+  endtask
+
+  task automatic register_reset_in_traffic();
+    logic [31:0] data;
+    bit acked;
+    fork
+      begin
+        reg_access(1'b0, STATUS_ADDRESS, '0, data, acked, 1'b0);
+      end
+      begin
+        after_reg_edges(2);
+        $display("register port reset at %0.1f ns", $realtime);
+        assert_resets(1'b0, 1'b1);
+        reg_expect(CTRL_ADDRESS, ENABLE, "CTRL right after a register port reset");
+      end
+    join
+  endtask
+
+  task automatic run_frames();
+    for (int i = 0; i < frame_total; i++) begin
+      logic [31:0] control;
+      bit reset_next;
+      control = input_control(i);
+      if (control[3]) begin
+        reg_write(CTRL_ADDRESS, ENABLE);
+      end
+      if (control[4]) bias_reload(i);
+      if (control[2]) begin
+        wait_outputs(int'(control[0]), wait_target[control[0]][i]);
+        restart_streams(control[0] ? RESTART_MIC : RESTART_PEN);
+      end
+      if (traffic_reset_kind != "" && i == frame_total / 5) register_reset_in_traffic();
+      reset_next = i + 1 < frame_total && input_control(i + 1)[3];
+      if (reset_next) begin
+        send_done = 1'b0;
+        traffic_reset_done = 1'b0;
+        fork
+          traffic_reset();
+        join_none
+      end
+      send_frame(i);
+      if (reset_next) wait (traffic_reset_done);
+    end
+  endtask
+
+  task automatic finish_traffic(input logic [31:0] final_status);
+    string note;
+    wait_outputs(0, expect_total[0]);
+    wait_outputs(1, expect_total[1]);
+    note = check_latency ? "" : ", not checked";
+    $display("received %0d matching frames in %0d passes", frames_matched, pass_total);
+    $display("first frame of a pass after its look-ahead: worst %0d cycles (limit %0d%s)", latency_worst,
+             PASS_CYCLES + PASS_MARGIN, note);
+    $display("first frame of a pass after the pass before it: worst %0d cycles (limit %0d%s)", queued_latency_worst,
+             PASS_CYCLES + QUEUED_PASS_MARGIN, note);
+    reg_write(CTRL_ADDRESS, '0);
+    wait_idle();
+    after_core_edges(1000);
+    reg_expect(STATUS_ADDRESS, final_status, "STATUS at the end");
+  endtask
+
+  task automatic report_figure();
+    real figure;
+    if (pass_total < WORKLOAD_PASSES) begin
+      fail($sformatf("the workload ran %0d passes, fewer than %0d", pass_total, WORKLOAD_PASSES));
+    end
+    figure = real'(pass_cycle[pass_total - 1] - pass_cycle[0]) / (24.0 * real'(pass_total - 1));
+    $display("FIGURE frame_cycles %0.1f", figure);
+    if (figure > FRAME_CYCLES_GOAL) fail($sformatf("frame_cycles %0.1f is over %0.0f", figure, FRAME_CYCLES_GOAL));
+  endtask
+
+  // register checks
+  task automatic register_checks();
+    logic [12:0] unmapped [0:7];
+    unmapped = '{13'h1102, 13'h1103, 13'h1110, 13'h1180, 13'h11ff, 13'h1200, 13'h1800, 13'h1fff};
+
+    // unmapped addresses
+    foreach (unmapped[k]) begin
+      reg_write(unmapped[k], 32'hffff_ffff);
+      reg_expect(unmapped[k], '0, "unmapped address");
+    end
+    reg_expect(CTRL_ADDRESS, '0, "CTRL after writes to unmapped addresses");
+    reg_expect(STATUS_ADDRESS, '0, "STATUS after writes to unmapped addresses");
+    foreach (unmapped[k]) begin
+      reg_expect({1'b0, unmapped[k][11:0]}, weight_image[unmapped[k][11:0]], "weight behind an unmapped address");
+      if (unmapped[k][7:0] < 8'd128) begin
+        reg_expect(PARAM_BASE + 13'(unmapped[k][7:0]), param_image[unmapped[k][7:0]],
+                   "bias behind an unmapped address");
+      end
+    end
+
+    // unused and read-only bits
+    reg_write(CTRL_ADDRESS, 32'hffff_fff8);
+    reg_expect(CTRL_ADDRESS, '0, "CTRL unused bits");
+    reg_write(STATUS_ADDRESS, 32'hffff_ffff);
+    reg_expect(STATUS_ADDRESS, '0, "STATUS written with ones while clear");
+
+    // memories while idle
+    for (int w = 176; w < 256; w += 13) begin
+      reg_write(PARAM_BASE + 13'(w), 32'h5a00_0000 | w);
+    end
+    reg_write(PARAM_BASE + 13'd255, 32'hc3a5_0ff0);
+    for (int w = 176; w < 255; w += 13) begin
+      reg_expect(PARAM_BASE + 13'(w), 32'h5a00_0000 | w, "PARAM word");
+    end
+    reg_expect(PARAM_BASE + 13'd255, 32'hc3a5_0ff0, "PARAM word 255");
+    foreach (unmapped[k]) begin
+      logic [11:0] w;
+      w = unmapped[k][11:0] ^ 12'h5a5;
+      reg_write({1'b0, w}, ~weight_image[w]);
+      reg_expect({1'b0, w}, ~weight_image[w], "weight written while idle");
+      reg_write({1'b0, w}, weight_image[w]);
+    end
+    reg_expect(13'h0fff, weight_image[4095], "last weight word");
+
+    // memories while enabled
+    reg_write(CTRL_ADDRESS, ENABLE);
+    reg_expect(CTRL_ADDRESS, ENABLE, "CTRL after enable");
+    reg_expect(STATUS_ADDRESS, BUSY, "STATUS while enabled");
+    reg_write(13'h0005, ~weight_image[5]);
+    reg_expect(13'h0005, '0, "weight read while enabled");
+    reg_expect(STATUS_ADDRESS, BUSY | ACCESS_ERR, "STATUS after a weight access while enabled");
+    reg_write(STATUS_ADDRESS, '0);
+    reg_expect(STATUS_ADDRESS, BUSY | ACCESS_ERR, "STATUS.ACCESS_ERR after writing 0");
+    reg_write(STATUS_ADDRESS, ACCESS_ERR);
+    reg_expect(STATUS_ADDRESS, BUSY, "STATUS.ACCESS_ERR after writing 1");
+    reg_expect(PARAM_BASE + 13'd200, '0, "PARAM read while enabled");
+    reg_expect(STATUS_ADDRESS, BUSY | ACCESS_ERR, "STATUS after a PARAM read while enabled");
+    reg_write(STATUS_ADDRESS, ACCESS_ERR);
+    reg_expect(STATUS_ADDRESS, BUSY, "STATUS after clearing ACCESS_ERR");
+  endtask
+
+  task automatic register_run();
+    register_checks();
+
+    // a disable within the first frame, which still completes
+    disable_frame = 0;
+    send_frame(0);
+    disable_frame = -1;
+    after_core_edges(4);
+    if (s_axis_tready !== 1'b0) fail("s_axis_tready is high after a frame that ends with CTRL.ENABLE clear");
+    reg_write(CTRL_ADDRESS, ENABLE);
+
+    // a frame with mixed TUSER, then memory accesses with the encoder disabled during a pass
+    tuser_flip_frame = 7;
+    for (int i = 1; i < frame_total; i++) begin
+      send_frame(i);
+      if (i == tuser_flip_frame) begin
+        after_core_edges(4);
+        reg_expect(STATUS_ADDRESS, BUSY | TUSER_ERR, "STATUS after a frame with mixed TUSER");
+      end
+    end
+    tuser_flip_frame = -1;
+    after_core_edges(200);
+    reg_write(CTRL_ADDRESS, '0);
+    reg_expect(STATUS_ADDRESS, BUSY | TUSER_ERR, "STATUS disabled during a pass");
+    reg_write(PARAM_BASE + 13'd189, 32'h0bad_0bad);
+    reg_expect(PARAM_BASE + 13'd189, '0, "PARAM read while busy");
+    reg_expect(STATUS_ADDRESS, BUSY | ACCESS_ERR | TUSER_ERR, "STATUS after PARAM accesses while busy");
+    reg_write(STATUS_ADDRESS, ACCESS_ERR | TUSER_ERR);
+    reg_expect(STATUS_ADDRESS, BUSY, "STATUS after clearing both errors");
+    reg_write(CTRL_ADDRESS, ENABLE);
+    wait_outputs(0, expect_total[0]);
+    restart_streams(RESTART_PEN);
+
+    // enable and restart in one write, then the same utterance again from a cleared state
+    reg_write(CTRL_ADDRESS, '0);
+    wait_idle();
+    reg_expect(PARAM_BASE + 13'd189, 32'h5a00_00bd, "PARAM word after a write while busy");
+    restart_streams(RESTART_MIC);
+    reg_expect(CTRL_ADDRESS, ENABLE, "CTRL after enable with a restart");
+    expect_head[0] = 0;
+    for (int i = 0; i < frame_total; i++) send_frame(i);
+  endtask
+
+  task automatic midpass_run();
+    reg_write(CTRL_ADDRESS, ENABLE);
+
+    // a restart requested while the pass runs waits for the pass and its frames
+    for (int i = 0; i < frame_total; i++) send_frame(i);
+    after_core_edges(200);
+    reg_write(CTRL_ADDRESS, ENABLE | RESTART_PEN);
+    reg_expect(CTRL_ADDRESS, ENABLE | RESTART_PEN, "CTRL with a restart pending during a pass");
+    reg_write(CTRL_ADDRESS, ENABLE);
+    reg_expect(CTRL_ADDRESS, ENABLE | RESTART_PEN, "CTRL after writing 0 to a pending restart");
+    $display("restart pending during the pass, waiting for its %0d frames", expect_total[0]);
+    wait_outputs(0, expect_total[0]);
+    wait_restart();
+    forget_stream(0);
+
+    // a disable during the pass lets it end, BUSY falls, and the frames left wait for the next enable
+    expect_head[0] = 0;
+    for (int i = 0; i < frame_total; i++) send_frame(i);
+    after_core_edges(200);
+    reg_write(CTRL_ADDRESS, '0);
+    $display("disabled during the pass, waiting for STATUS.BUSY to fall");
+    wait_idle();
+    reg_write(PARAM_BASE + 13'd189, 32'h0bad_0bad);
+    reg_expect(PARAM_BASE + 13'd189, 32'h0bad_0bad, "PARAM word written while disabled and idle");
+    reg_expect(STATUS_ADDRESS, '0, "STATUS after the pass");
+    $display("%0d of %0d frames sent while disabled", expect_head[0], expect_total[0]);
+    reg_write(CTRL_ADDRESS, ENABLE);
+  endtask
+
+  // reset sweep
+  logic [31:0] known [logic [12:0]];
+
+  task automatic sweep_write(input logic [12:0] address, input logic [31:0] data);
+    reg_write(address, data);
+    known[address] = data;
+  endtask
+
+  task automatic sweep_check(input logic [12:0] address, input string what);
+    reg_expect(address, known[address], what);
+  endtask
+
+  function automatic string reset_name(input int kind);
+    string name;
+    case (kind)
+      0: name = "core reset";
+      1: name = "register port reset";
+      default: name = "both resets";
+    endcase
+    return name;
+  endfunction
+
+  function automatic string access_name(input bit write);
+    string name;
+    name = write ? "write" : "read";
+    return name;
+  endfunction
+
+  task automatic sweep_once(input int kind, input bit write, input real offset, input int iteration);
+    logic [12:0] target;
+    logic [12:0] second;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] data;
+    logic [31:0] after;
+    bit acked;
+    bit access_done;
+    bit core;
+    bit register;
+    real access_end;
+    real released;
+    string label;
+
+    core = kind != 1;
+    register = kind != 0;
+    label = $sformatf("%s %0.1f ns into a %s", reset_name(kind), offset, access_name(write));
+    target = iteration % 2 ? 13'h07a5 : PARAM_BASE + 13'd200;
+    second = iteration % 2 ? 13'h07b0 : PARAM_BASE + 13'd210;
+    old_value = known[target];
+    new_value = {8'ha5, 8'(kind), 16'(iteration)};
+    access_done = 1'b0;
+    access_end = 0.0;
+    released = 0.0;
+
+    after_reg_edges(1);
+    fork
+      begin
+        reg_access(write, target, new_value, data, acked, 1'b0);
+        access_end = $realtime;
+        access_done = 1'b1;
+      end
+      begin
+        #(reg_period_ns * 0.9 + offset);
+        assert_resets(core, register);
+        released = $realtime;
+        wait (access_done);
+        if (core) begin
+          reg_read(STATUS_ADDRESS, after);
+        end else begin
+          sweep_write(second, ~new_value);
+        end
+      end
+    join
+
+    // an access that waited out the core reset meets the restart that follows it, and may be refused
+    if (core && acked && !write && data != '0 && data != old_value) begin
+      fail($sformatf("%s: the read returned %h, neither zero nor %h", label, data, old_value));
+    end
+    if (core && acked && !write && reg_cut && reg_ack_cycle - reg_cut_cycle > 3 && data != '0) begin
+      fail($sformatf("%s: the read open at the reset returned %h, %0d clk_reg cycles later", label, data,
+                     reg_ack_cycle - reg_cut_cycle));
+    end
+    if (!core && acked && !write && data != old_value) begin
+      fail($sformatf("%s: the read returned %h, expected %h", label, data, old_value));
+    end
+    if (core) begin
+      logic [31:0] allowed;
+      allowed = acked && access_end > released ? BUSY | ACCESS_ERR : BUSY;
+      if ((after & ~allowed) != '0) fail($sformatf("%s: STATUS reads %h right after the reset", label, after));
+      wait_idle();
+      reg_read(STATUS_ADDRESS, after);
+      if ((after & ~allowed) != '0) fail($sformatf("%s: STATUS reads %h after the restart", label, after));
+      if (after != '0) reg_write(STATUS_ADDRESS, after);
+      reg_expect(CTRL_ADDRESS, '0, {label, ": CTRL"});
+      reg_expect(STATUS_ADDRESS, '0, {label, ": STATUS"});
+    end
+
+    reg_read(target, after);
+    if (after != old_value && !(write && after == new_value)) begin
+      fail($sformatf("%s: the target reads %h, expected %h%s", label, after, old_value,
+                     write ? $sformatf(" or %h", new_value) : ""));
+    end
+    known[target] = after;
+    sweep_check(target - 13'd1, {label, ": word below the target"});
+    sweep_check(target + 13'd1, {label, ": word above the target"});
+    sweep_check(second, {label, ": second word"});
+    if (!core) reg_expect(CTRL_ADDRESS, '0, {label, ": CTRL"});
+  endtask
+
+  task automatic reset_sweep();
+    real write_ns;
+    real read_ns;
+    real start;
+    real step;
+    int iteration;
+    logic [31:0] data;
+
+    known.delete();
+    for (int k = 0; k < 2; k++) begin
+      logic [12:0] target;
+      target = k ? 13'h07a5 : PARAM_BASE + 13'd200;
+      sweep_write(target - 13'd1, 32'h1111_0000 | k);
+      sweep_write(target, 32'h2222_0000 | k);
+      sweep_write(target + 13'd1, 32'h3333_0000 | k);
+      sweep_write(k ? 13'h07b0 : PARAM_BASE + 13'd210, 32'h4444_0000 | k);
+    end
+
+    // undisturbed access times, from the raising of reg_req to reg_ack
+    after_reg_edges(1);
+    start = $realtime;
+    sweep_write(PARAM_BASE + 13'd200, 32'h2222_0000);
+    write_ns = $realtime - start;
+    after_reg_edges(1);
+    start = $realtime;
+    reg_read(PARAM_BASE + 13'd200, data);
+    read_ns = $realtime - start;
+    $display("undisturbed write %0.1f ns, read %0.1f ns", write_ns, read_ns);
+
+    // the reset falls from just after reg_req rises to a cycle after reg_ack, in steps just under one clk_core cycle
+    step = core_period_ns * 0.93;
+    iteration = 0;
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int write = 1; write >= 0; write--) begin
+        real span;
+        real offset;
+        span = (write ? write_ns : read_ns) + reg_period_ns;
+        offset = 0.29 - reg_period_ns * 0.85;
+        while (offset <= span) begin
+          sweep_once(kind, write[0], offset, iteration);
+          iteration++;
+          offset += step;
+        end
+      end
+    end
+    $display("%0d resets of %0.0f ns swept across register accesses", iteration, RESET_NS);
+  endtask
+
+  // test selection
+  task automatic configure();
+    bit known_test;
+    known_test = 1'b1;
+    void'($value$plusargs("test=%s", test_name));
+    case (test_name)
+      "smoke": case_name = "smoke";
+      "interleave": case_name = "interleave";
+      "backpressure": begin
+        case_name = "interleave";
+        gap_percent = 25;
+        ready_percent = 60;
+        long_stalls = 2;
+      end
+      "stall": case_name = "stall";
+      "bias": case_name = "bias";
+      "workload": case_name = "workload";
+      "eco_base": case_name = "eco";
+      "reset_core": begin
+        case_name = "reset";
+        traffic_reset_kind = "core";
+      end
+      "reset_both": begin
+        case_name = "reset";
+        traffic_reset_kind = "both";
+      end
+      "reset_sweep": case_name = "";
+      "regs": case_name = "smoke";
+      "midpass": case_name = "smoke";
+      default: known_test = 1'b0;
+    endcase
+    if (!known_test) fail($sformatf("unknown test '%s'", test_name));
+    void'($value$plusargs("load_period_ns=%f", load_period_ns));
+    if (test_name == "reset_core" || test_name == "reset_both" || test_name == "reset_sweep" || test_name == "regs" ||
+        test_name == "midpass") begin
+      run_reg_period_ns = 40.0;
+    end else begin
+      run_reg_period_ns = load_period_ns;
+    end
+    void'($value$plusargs("reg_period_ns=%f", run_reg_period_ns));
+    void'($value$plusargs("case=%s", case_name));
+    begin
+      string revision;
+      if ($value$plusargs("revision=%s", revision) && revision == "eco") begin
+        eco_revision = 1'b1;
+        expect_name = "expect_eco.hex";
+      end
+    end
+    begin
+      int seed;
+      if ($value$plusargs("seed=%d", seed)) begin
+        for (int k = 0; k < 4; k++) random_state[k] ^= 32'(seed) * 32'h9e37_79b9 + 32'(k);
+      end
+    end
+    stalls_left = long_stalls;
+    check_latency = ready_percent >= 100 && long_stalls == 0;
+    reg_period_ns = test_name == "reset_sweep" ? run_reg_period_ns : load_period_ns;
+    $display("test %s: clk_core %0.2f ns, clk_reg %0.1f ns%s", test_name, core_period_ns, run_reg_period_ns,
+             case_name == "" ? "" : $sformatf(", case %s (%s)", case_name, expect_name));
+  endtask
+
+  initial begin
+    configure();
+    if (case_name != "") prepare_case();
+    power_on();
+
+    if (test_name == "reset_sweep") begin
+      reset_sweep();
+    end else begin
+      load_case();
+      if (test_name == "regs") begin
+        register_run();
+        finish_traffic('0);
+      end else if (test_name == "midpass") begin
+        midpass_run();
+        finish_traffic('0);
+      end else begin
+        reg_write(CTRL_ADDRESS, ENABLE);
+        next_stall = core_cycle + 5000;
+        run_frames();
+        finish_traffic('0);
+        if (test_name == "workload") report_figure();
+      end
+    end
+
+    if (reg_ack_worst > 0) begin
+      $display("register port: worst reg_ack %0d clk_reg cycles after the start at 40 ns (limit %0d)", reg_ack_worst,
+               ACK_CYCLES);
+    end
+    if (!failed) $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
