@@ -5,6 +5,7 @@ module chunk_seq (
   input  logic        enable,
   input  logic [1:0]  restart_req,
   output logic [1:0]  restart_requested,
+  output logic [1:0]  restart_active,
   output logic        busy,
   output logic [1:0]  stream_awake,
 
@@ -209,6 +210,8 @@ module chunk_seq (
       end
     end
   end
+
+  assign restart_active = restart_pending;
 
   assign frames_allowed = run && (restart_pending == 2'b00) && (slot_free == 2'b11);
 

@@ -14,6 +14,7 @@ module reg_if (
   output logic        enable,
   output logic [1:0]  restart_req,
   input  logic [1:0]  restart_pending,
+  input  logic [1:0]  restart_active,
   input  logic        busy,
   input  logic        tuser_error,
 
@@ -95,9 +96,10 @@ module reg_if (
     .q     (ready_seen)
   );
 
+  // the core reset clears this synchronizer at once, so no access starts while the core is in reset
   sync_bit u_sync_core_up (
     .clk   (clk_reg),
-    .rst_n (reg_rst_n),
+    .rst_n (reg_rst_n && core_rst_n),
     .d     (core_up),
     .q     (core_up_seen)
   );
@@ -161,17 +163,18 @@ module reg_if (
 
   // core side of the handshake
   // a request that is still high when the core leaves reset must be seen low before it is taken
-  assign core_ready = armed && (core_state == CORE_IDLE);
-
+  // the core counts as up once the restart after reset has cleared the forward state
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
       core_up <= 1'b0;
+      core_ready <= 1'b0;
       armed <= 1'b0;
       ack_level <= 1'b0;
       core_state <= CORE_IDLE;
       response <= '0;
     end else begin
-      core_up <= 1'b1;
+      core_up <= core_up || (restart_active == 2'b00);
+      core_ready <= armed && (core_state == CORE_IDLE);
       case (core_state)
         CORE_IDLE: begin
           if (!request_seen) begin

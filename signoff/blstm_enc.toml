@@ -49,8 +49,8 @@ reason = "the four-phase request and acknowledge levels of the register port, an
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reg_if.armed", "u_reg_if.core_state"]
-reason = "the core's ready flag, decoded from these registers, passes a two-flop synchronizer into the register port clock"
+from = ["u_reg_if.core_ready"]
+reason = "the core's ready flag passes a two-flop synchronizer into the register port clock"
 
 [[crossing]]
 scheme = "qualified"
