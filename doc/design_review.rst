@@ -126,7 +126,7 @@ requirements.
    * - T1
      - A restart that waits for the frames of completed passes never ends when the encoder is disabled with forward steps still owed.
      - serious
-     - A restart discards every frame of the stream that has not been sent, after the running step or pass ends.
+     - A restart lets a running pass finish. While enabled its frames are still stepped and sent, and while disabled only frames with both halves are sent. Everything else is discarded.
      - bench run ``regs`` (restart while disabled)
    * - T2
      - Restarting the stream the lanes hold only dropped the lanes' copy, so the state words kept an old state for the next swap.

@@ -268,7 +268,8 @@ host never needs to write them.
 until it is done, and ignore a write of 0.
 
 ``STATUS.BUSY`` is 1 while a forward step, a reverse pass, a state swap, a
-bias load or a restart is in progress, or while ``CTRL.ENABLE`` is set.
+bias load or a restart is in progress, while a frame with both halves written
+waits to be sent, or while ``CTRL.ENABLE`` is set.
 ``ACCESS_ERR`` and ``TUSER_ERR`` are sticky and are cleared by writing 1.
 
 Memory accesses
@@ -310,10 +311,13 @@ Restart
 A restart of stream ``s`` ends an utterance. It is requested through ``CTRL``
 and is also performed for both streams after every core reset. While it is
 pending, ``s_axis_tready`` is low at frame boundaries, so a frame being
-received is completed first. The sequencer starts no new forward step or
-reverse pass of ``s``, lets a running one finish, then discards every frame of
-``s`` in its ring and output buffer that has not been sent, including a frame
-completed after the request. It writes zero to the forward state words of
+received is completed first. The sequencer starts no new reverse pass of
+``s`` and drops the passes of ``s`` that are ready but not started. A running
+pass of ``s`` finishes, and while the encoder is enabled the forward steps of
+the frames it covers still run, so that its frames are sent. While the encoder
+is disabled no forward step starts, and only frames with both halves written
+are sent. Every other frame of ``s`` in its ring and output buffer, including
+a frame completed after the request, is then discarded. It writes zero to the forward state words of
 ``s``, drops the lanes' copy if the forward lanes hold ``s``, and starts the
 frame numbering of ``s`` at 0. The other stream carries on, whether the
 encoder is enabled or not. The host requests a restart after it has received
@@ -331,7 +335,7 @@ Simultaneous requests
    * - register write to ``WEIGHT`` or ``PARAM`` while busy
      - dropped, ``ACCESS_ERR`` set
    * - restart of a stream while its reverse pass runs
-     - the pass completes, and its frames not yet sent are discarded
+     - the pass completes and, while enabled, its frames are stepped and sent
    * - ``RESTART_x`` written with 1 in the cycle its previous restart completes
      - the new request is taken and a second restart runs
    * - ``STATUS.TUSER_ERR`` cleared in the cycle a mismatched beat sets it
