@@ -325,3 +325,140 @@ pending, and a write of 1 in that time joins it. Every frame received is emitted
 and no padding is needed. The change is confined to ``rev_addr`` and
 ``chunk_seq``, with the per-stream pass start and end held in registers that
 the base revision already has.
+
+Floorplan
+---------
+
+The outline is a 3420 x 2300 um rectangle less a 1140 x 920 um notch at its
+northeast corner, where the feature front end sits. The width is 1.49 times
+the height, and the notch takes a third of the width and 40% of the height.
+The L covers 6.82 mm2 (bounding box 7.87 mm2), within the 7 mm2 limit, and the
+outline never grows.
+
+Twelve sky130_sram_2kbyte_1rw1r_32x512_8 macros (683.1 x 416.54 um, 0.285 mm2
+each) and one sky130_sram_1kbyte_1rw1r_32x256_8 (479.78 x 397.5 um, 0.191
+mm2) take 3.61 mm2. Each macro keeps a 15 um halo in which no row is cut, and
+macros stand at least 60 um apart, so the gaps hold rows for the registers at
+their side pins. Coordinates below are lower-left corners in um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - extent
+     - contents
+   * - forward row, R0
+     - y 85, banks at x 50, 793, 1536, 2519
+     - ``u_fwd.u_bank[0:3]``
+   * - bottom channel
+     - y 0 to 85
+     - forward port 0 read data and address registers
+   * - lane band
+     - y 501.5 to 893.5
+     - lanes, forward in the lower half and reverse in the upper half
+   * - reverse row, R0
+     - y 893.5, same x
+     - ``u_rev.u_bank[0:3]``
+   * - top channel
+     - y 1310 to 1380
+     - reverse port 1 and row A port 1 registers
+   * - spine
+     - x 2219 to 2519, below y 1380
+     - operand registers, broadcast roots, bank address generators, output streamer, lanes; output pins below it
+   * - east region
+     - x 3202 to 3420, below y 1380
+     - lanes of bank 3
+   * - northwest row A, MX
+     - y 1380, ``u_param`` x 50, ``u_ring_mic`` x 590, ``u_ring_pen`` x 1333
+     - port 0 up, port 1 down
+   * - northwest channel
+     - y 1796.5 to 1873.5
+     - port 0 read data registers of rows A and B
+   * - northwest row B, R0
+     - y 1873.5, ``u_obuf_pen`` x 50, ``u_obuf_mic`` x 793
+     - port 0 down, port 1 tied off
+   * - hub
+     - x 1476 to 2280 above y 1796.5, and x 2016 to 2280 from y 1380
+     - input, rings' control, reversal addresses, sequencer, parameter control, output control, ECO area
+
+Each weight bank needs a channel on both pin edges, since port 0 has its data
+on the bottom edge and its clock, enables and ``addr0[8:2]`` on the lower
+west side, and port 1 its data on the top edge, ``addr1[6:2]`` and ``csb1`` on
+the upper east side and ``addr1[8:7]`` on the bottom edge. Every read data pin
+may drive 0.02756 pF, about 100 um of routing, so its register is placed right
+across the halo. The bottom, top and northwest channels (85, 70 and 77 um)
+leave 55 to 70 um of rows after the halos, which holds two ranks of those
+registers.
+
+Data enters at the notch edge into the hub, goes to the rings, and reaches
+both directions through the top channel and the spine. Weights are registered
+at each bank edge and reach their lanes within one cycle, through the gaps
+between banks for the outer ports. Outputs leave the lanes through the spine
+to the output buffers and back down the spine to the south pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge
+   * - ``s_axis_*``
+     - east-facing edge of the notch, x 2280, y 1460 to 2220
+   * - ``m_axis_*``
+     - south edge under the spine, x 2229 to 2509
+   * - ``reg_*``, ``clk_reg``, ``rst_reg_n``
+     - west edge, y 980 to 1820
+   * - ``clk_core``, ``rst_core_n``
+     - west edge, y 690 to 705, level with the lane band
+   * - ``scan_*``
+     - west edge, y 120 to 560
+
+Utilization is standard-cell area, with scan flops and clock gates and
+without taps, over the rows open to placement. At the first synthesis
+(1.08 mm2 of cells) the lane regions (band, spine and east region) are planned
+near 55%. No L of the stated proportions within 7 mm2 that holds the thirteen
+macros with channels on both pin edges of the weight banks reaches 55% over
+all its rows, so the overall figure stands below the 55% target for that
+cause (design review finding R8). The hub is held at 50% or less, so that the
+ECO's cells fit without moving neighbours.
+
+Power
+-----
+
+The grid has met1 rails on every row and met4 straps 1.6 um wide at a
+54.4 um pitch. Signal routing uses met1 to met4, and nothing is drawn on met5.
+The chip's met5 grid meets the block's met4 straps, and the static drop is
+judged with feed points where met5 straps are assumed to cross them. The SRAM
+supply stripes lie inside each macro on met4, so each is carried out on met4
+across the halo and joined to the rails beside the macro. Each SRAM is counted
+at 3 mW, an estimate since its model is typical-only. The drop limit is 3% per
+rail.
+
+Timing budgets
+--------------
+
+The core period is 9.62 ns. Setup uncertainty takes 0.3 ns and the 5% derate
+on launch and capture clock paths takes about another 0.1 to 0.2 ns, so each
+stage has about 9.2 ns. At the slow corner a full adder or a mux4 takes about
+1.2 ns, so a stage is limited to about six adder levels, which is why the MAC
+keeps a carry-save register between the Booth multiplier and the accumulate.
+
+SRAM read data arrives about 5.4 ns after the rising edge at the slow corner
+with the 10% derate of the typical-only view, which leaves about 3.5 ns to its
+register across the halo. The broadcast and the gather span up to 2.2 mm and
+take one full cycle each, and so does the weight path from a bank edge
+register to its lane. Feature inputs arrive 3.9 ns into the cycle and have
+5.7 ns to their first register in the hub. Outputs leave from registers at the
+south pins with 4.8 ns of budget outside. ``m_axis_tready`` feeds only a
+register, behind a skid buffer, and ``s_axis_tready`` is a register output.
+The register port has 22 ns in and out of its 40 ns period. Crossings between
+the clocks are bounded by one core period with ``set_max_delay`` and hold cut,
+because both sides pass two-flop synchronizers.
+
+Size
+----
+
+``LANES`` is 32. Only 16 and 32 keep the step formula, since a lane owns whole
+hidden units, and only 32 meets the throughput goal (design review finding
+R5). The first synthesis gave 102,926 cells (17,694 flops, 18 clock gates),
+about 1,450 cells a lane against the estimate of 1,200, mainly in the cell
+update. That is nearer 85,000 than half of it, so ``LANES`` stays at 32.

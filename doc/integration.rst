@@ -1,0 +1,94 @@
+Integration notes
+=================
+
+``blstm_enc`` is delivered as a hard block for the chip's top level: GDS, LEF,
+a timing model per corner, the netlist, parasitics and the constraints of both
+modes, for the base revision and the ECO revision. ``make`` builds all of them
+from the repository.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - contents
+   * - GDS
+     - the block with the kit cells and the SRAM layouts merged
+   * - LEF
+     - outline as a rectilinear shape, pins, met1 to met4 obstructions, met4 supply straps
+   * - Liberty
+     - one timing model per corner (ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95), written from the routed block
+   * - netlist
+     - Verilog of the routed block with scan
+   * - SPEF
+     - parasitics per corner
+   * - SDC
+     - ``constraints/blstm_enc_func.sdc`` and ``constraints/blstm_enc_shift.sdc``
+
+The SRAM macros have a typical-only Liberty view. Every figure that rests on
+it, SRAM timing and the SRAM share of power and drop, is an estimate, and the
+block's timing models carry the 10% derate that the constraints give those
+macros.
+
+Clocks and resets
+-----------------
+
+``clk_core`` (9.62 ns) and ``clk_reg`` (40 ns) are asynchronous and enter on
+the west edge. The top must not time paths between them beyond the block's
+own ``set_max_delay`` of one core period. Both resets are asserted
+asynchronously and released inside the block, and each must be held low for
+at least 160 ns with both clocks running.
+
+Port budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input and output delay outside the block
+   * - ``s_axis_*``
+     - ``clk_core``
+     - 3.9 ns
+   * - ``m_axis_*``
+     - ``clk_core``
+     - 4.8 ns
+   * - ``reg_*``
+     - ``clk_reg``
+     - 22 ns
+   * - ``scan_*``, in shift mode
+     - either, 40 ns
+     - 20 ns
+
+Budgets count from the mean clock arrival at the block's registers, so the
+top's clock tree must bring both clocks to the block's clock pins with the
+insertion delay the timing model states.
+
+Power
+-----
+
+The block's grid ends on met4 straps (1.6 um wide, 54.4 um pitch, vertical).
+The chip's met5 straps must cross them and drop vias at every crossing. The
+block's static drop was judged with feed points at those crossings, and the
+chip's own drop adds to it, so the top's budget must leave room for the
+block's share. Nothing of the block is on met5, and met5 may pass over the
+whole block.
+
+Scan
+----
+
+The block has 16 scan chains, 15 on ``clk_core`` and one on ``clk_reg``, with
+muxed-D flops. In shift mode ``scan_en`` and ``scan_mode`` are 1 and both
+clocks run at 40 ns. In functional mode both must be 0.
+
+Base and ECO revisions
+----------------------
+
+The base revision ignores ``s_axis_tlast``: the front end pads each utterance
+with zero frames to a whole number of chunks plus 12, and the host restarts
+the stream after its last output frame. The ECO revision reads the mark, ends
+the utterance at the marked frame and needs neither padding nor a host
+restart. Macros, pins, grid and clock tree are the same in both.
