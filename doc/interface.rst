@@ -314,7 +314,8 @@ pending, ``s_axis_tready`` is low at frame boundaries, so a frame being
 received is completed first. The sequencer starts no new reverse pass of
 ``s`` and drops the passes of ``s`` that are ready but not started. A running
 pass of ``s`` finishes, and while the encoder is enabled the forward steps of
-the frames it covers still run, so that its frames are sent. While the encoder
+every frame of ``s`` up to the last frame of that pass's chunk still run, so
+that all of its frames are sent. While the encoder
 is disabled no forward step starts, and only frames with both halves written
 are sent. Every other frame of ``s`` in its ring and output buffer, including
 a frame completed after the request, is then discarded. It writes zero to the forward state words of
