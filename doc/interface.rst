@@ -299,7 +299,8 @@ step, and since memory writes are refused while busy its biases cannot have
 changed. Frames are then
 taken, stepped and sent as described in the specification's section Chunk
 sequencing. Clearing ``CTRL.ENABLE`` lowers ``s_axis_tready`` at the next
-frame boundary. No new forward step or reverse pass then starts, but a running
+frame boundary. No new reverse pass then starts, and at most one more forward
+step, which the sequencer chose while the previous step ran, starts. A running
 step, state swap or pass completes, and completed frames are still sent.
 ``STATUS.BUSY`` falls when all of that is over. Frames left in the rings stay
 there and are processed after the next enable, which reloads the pass i
@@ -371,8 +372,9 @@ forward state. It takes under 100 ``clk_core`` cycles. ``s_axis_tready`` and ``m
 memory macros are deselected at the first ``clk_core`` edge in reset, and
 their address, data and enable pins change only at clock edges, so stored
 weights and biases survive. A register access that is open when ``rst_core_n``
-falls ends with ``reg_ack`` and read data zero, and a write in it has been
-performed exactly once or not at all. The register port side marks the core as
+falls, and whose ``reg_ack`` has not yet risen, ends with ``reg_ack`` and read
+data zero, and a write in it has been performed exactly once or not at all.
+An access whose ``reg_ack`` is already high is not changed. The register port side marks the core as
 in reset from the moment ``rst_core_n`` falls (asynchronously) until it has
 seen, through a synchronizer, the core leave reset and finish that restart.
 In that time no access is started: the request waits. The first access after

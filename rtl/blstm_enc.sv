@@ -86,6 +86,7 @@ module blstm_enc (
   logic        enable;
   logic [1:0]  restart_req;
   logic [1:0]  restart_requested;
+  logic [1:0]  restart_active;
   logic        busy;
   logic        tuser_error;
   logic        bank_req_fwd;

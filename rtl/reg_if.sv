@@ -41,6 +41,7 @@ module reg_if (
 
   typedef enum logic [1:0] {
     PORT_IDLE,
+    PORT_WAIT,
     PORT_OPEN,
     PORT_CLOSE
   } port_state_t;
@@ -105,7 +106,9 @@ module reg_if (
   );
 
   // port handshake
-  assign port_start = (port_state == PORT_IDLE) && reg_req && !reg_ack && core_up_seen && ready_seen && !ack_seen;
+  // An access is taken as soon as the previous one has been acknowledged, and its request is raised
+  // once the core has closed the previous handshake, so that a core reset in between cuts it.
+  assign port_start = ((port_state == PORT_IDLE) || (port_state == PORT_CLOSE)) && reg_req && !reg_ack && core_up_seen;
 
   always_ff @(posedge clk_reg or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
@@ -119,6 +122,14 @@ module reg_if (
       case (port_state)
         PORT_IDLE: begin
           if (port_start) begin
+            port_state <= PORT_WAIT;
+          end
+        end
+        PORT_WAIT: begin
+          if (!core_up_seen) begin
+            reg_ack <= 1'b1;
+            port_state <= PORT_CLOSE;
+          end else if (ready_seen && !ack_seen) begin
             request_level <= 1'b1;
             port_state <= PORT_OPEN;
           end
@@ -136,7 +147,9 @@ module reg_if (
           end
         end
         default: begin
-          if (!ack_seen) begin
+          if (port_start) begin
+            port_state <= PORT_WAIT;
+          end else if (!ack_seen) begin
             port_state <= PORT_IDLE;
           end
         end
