@@ -80,7 +80,7 @@ Second review
      - Two padded pen utterances of 24 frames follow each other. The second starts at frame 36, so its chunk is misaligned, its last 12 real frames wait for input that never comes, and its forward state runs on from the first utterance.
      - serious
      - A per-stream restart (``CTRL``), given after an utterance's last output, discards the padding, clears the forward state and restarts frame numbering.
-     - bench runs ``interleave`` and ``smoke`` (two utterances per stream with a restart between)
+     - bench runs ``interleave`` (two utterances per stream with a restart between) and ``regs`` (the utterance again after a restart)
    * - S2
      - With ``x[0..31]`` broadcast first in every pass, ``h_t[0]`` reaches the lanes at cycle 32 of the next step, 36 cycles after the final accumulate.
      - serious
@@ -127,7 +127,7 @@ requirements.
      - A restart that waits for the frames of completed passes never ends when the encoder is disabled with forward steps still owed.
      - serious
      - A restart lets a running pass finish. While enabled its frames are still stepped and sent, and while disabled only frames with both halves are sent. Everything else is discarded.
-     - bench run ``regs`` (restart while disabled)
+     - bench run ``midpass`` (restart while a pass runs, and with a disable)
    * - T2
      - Restarting the stream the lanes hold only dropped the lanes' copy, so the state words kept an old state for the next swap.
      - serious
@@ -162,7 +162,7 @@ requirements.
      - A restart during a half-received frame left the frame's fate open.
      - minor
      - The frame is completed and discarded.
-     - bench run ``regs``
+     - bench run ``midpass`` (restart written with a disable)
    * - T9
      - "A free slot" allowed a count that overwrote frame ``24n`` while pass ``n`` still read it.
      - minor
