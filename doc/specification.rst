@@ -318,10 +318,14 @@ from frame ``min(24n+35, t_e)`` down to ``24n`` from a zero state, and emits
 frames ``24n`` to ``min(24n+23, t_e)``. The input is held after the marked frame
 (both streams', since they share the bus) until the stream's last pass has
 ended and its frames have been sent. The stream is then restarted as if the
-host had requested it, which now discards nothing. The hold lasts up to two
-reverse passes, about 19,000 cycles. In the ECO revision the host does not
-request restarts: ``RESTART_x`` reads 1 while the automatic restart is
-pending, and a write of 1 in that time joins it. Every frame received is emitted,
+host had requested it, which now discards nothing. Passes that were ready
+before the mark, of either stream, run first, so the hold lasts up to four
+reverse passes, about 38,000 cycles. In the ECO revision the host does not
+request restarts: ``RESTART_x`` reads 1 from the mark until the automatic
+restart ends, and a write of 1 in that time joins it. A host restart pending
+when the mark arrives cuts the utterance as in the base revision. While the
+encoder is disabled the remaining passes and the restart wait for the next
+enable, and the input stays held. Every frame received is emitted,
 and no padding is needed. The change is confined to ``rev_addr`` and
 ``chunk_seq``, with the per-stream pass start and end held in registers that
 the base revision already has.

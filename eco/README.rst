@@ -1,0 +1,117 @@
+ECO revision
+============
+
+The ECO revision reads ``s_axis_tlast`` and ends an utterance at its marked
+frame, as the specification's section ECO revision describes. The frozen RTL
+in ``rtl/`` stays as it is, so that make rebuilds the base database from it.
+The change is the patch ``eco/rtl.patch``, which make applies to a copy in
+``build/eco/rtl/``.
+
+Changes
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - change
+   * - ``rev_addr``
+     - The per-stream register ``top`` counts the newest frame begun (127
+       after a reset or a clear) instead of holding ``base + 35``. A pass
+       starts at ``base + 35``, or at ``top`` when that is lower, so the last
+       passes of a marked utterance start at its last frame ``t_e``.
+   * - ``chunk_seq``
+     - Samples ``s_axis_tlast`` with beat 7, marks the stream as ending,
+       holds the input, issues the ending stream's remaining passes after
+       every queued pass, and requests the stream's restart when its last
+       pass is issued.
+   * - ``blstm_enc``
+     - Connections only: ``s_axis_tlast`` to ``chunk_seq``, and the input
+       beat signals to ``rev_addr``.
+
+The top level is the third file because neither the pin nor the beat
+signals reach the two modules in the base revision.
+
+End of utterance
+----------------
+
+A frame whose beat 7 is taken with ``s_axis_tlast`` high is the last frame
+``t_e`` of its stream's utterance. The input register lowers
+``s_axis_tready`` at that edge, since ``s_axis_tlast`` is read from the pin
+in the cycle of beat 7, and the input then stays held for both streams.
+Because no frame is taken after the mark, the passes that it makes ready
+come after every pass already queued, and they are issued from
+``rev_addr``'s stream registers once the pass queue is empty. The pass whose
+first step writes its output slot is the last one, and its issue requests
+the restart. The restart then waits, as a host restart does, for the running
+work of the stream and for every frame up to ``t_e`` to be sent.
+
+``RESTART_x`` reads 1 from the cycle after the mark until the restart ends.
+A write of 1 in that time leaves the pending passes in place.
+
+Hooks the base lacks
+--------------------
+
+- The base revision counts a stream's frames only inside ``ring_ctrl``. Since
+  ``top`` always equals ``base + 35`` there, its seven flops per stream are
+  reused as the frame count, and no flop is added in ``rev_addr``. Four of
+  them change reset value.
+- ``ring_ctrl`` advances its reverse count by a whole chunk at every pass,
+  so after a short last pass the count of unsent frames never reaches
+  zero. The restart of an ending stream therefore waits for an empty
+  forward queue and no frame ready to send, which ``chunk_seq`` already
+  sees, and ``ring_ctrl`` is left unchanged.
+
+Size
+----
+
+Each module was synthesized alone at the slow corner, base and patched.
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - base cells
+     - ECO cells
+     - base flops
+     - ECO flops
+   * - ``rev_addr``
+     - 307
+     - 360
+     - 57
+     - 57
+   * - ``chunk_seq``
+     - 1975
+     - 1986
+     - 263
+     - 266
+
+The three new flops are ``ending[1:0]`` and ``last_sampled`` in
+``chunk_seq``. A whole-block synthesis differs by a few hundred cells in
+either direction between near-identical sources, so it does not measure
+the change.
+
+Make targets
+------------
+
+``eco/eco.mk`` runs from the repository root, included by the Makefile or
+with ``make -f eco/eco.mk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - action
+   * - ``eco-rtl``
+     - Copies ``rtl/`` to ``build/eco/rtl/`` and applies the patch with no
+       fuzz. A hunk that does not apply fails the target and leaves no copy.
+   * - ``eco-bench``
+     - Builds the testbench on the patched copy and runs it with
+       ``+revision=eco``, which compares with ``expect_eco.hex``.
+
+``eco-bench`` runs every testbench run except ``workload``
+(``ECO_TESTS``). The testbench times passes and reports ``FIGURE
+frame_cycles`` in the base revision only, so the workload run cannot pass in
+the ECO revision, although its frames match. Every case has an
+``expect_eco.hex``. A host restart in the runs that write one either follows
+the automatic restart or joins it.

@@ -1,0 +1,190 @@
+--- a/rtl/rev_addr.sv
++++ b/rtl/rev_addr.sv
+@@ -4,6 +4,10 @@
+   input  logic [1:0] stream_clk,
+   input  logic [1:0] clear,
+ 
++  input  logic       beat_valid,
++  input  logic       beat_stream,
++  input  logic [2:0] beat_index,
++
+   input  logic       pass_stream,
+   input  logic       step_go,
+   input  logic       pass_go,
+@@ -25,6 +29,7 @@
+   localparam logic [6:0] CHUNK = 7'd24;
+   localparam logic [6:0] SPAN_TOP = 7'd35;
+   localparam logic [6:0] WRITTEN_TOP = 7'd23;
++  localparam logic [6:0] NO_FRAME = 7'h7f;
+ 
+   // next pass of each stream: first stepped frame and base frame
+   logic [6:0] pass_top [2];
+@@ -47,24 +52,33 @@
+     logic [6:0] top;
+     logic [6:0] base;
+     logic [6:0] span;
++    logic [6:0] first;
+ 
++    // top is the newest frame begun, counted at its first beat so that a pass issued with the last beat of its
++    // look-ahead sees that frame. A pass starts at base + 35, or at top when the utterance ends before that.
+     always_ff @(posedge stream_clk[s] or negedge rst_n) begin
+       if (!rst_n) begin
+-        top <= SPAN_TOP;
++        top <= NO_FRAME;
+         base <= '0;
+       end else if (clear[s]) begin
+-        top <= SPAN_TOP;
++        top <= NO_FRAME;
+         base <= '0;
+-      end else if (pass_go && (pass_stream == s)) begin
+-        top <= top + CHUNK;
+-        base <= base + CHUNK;
++      end else begin
++        if (beat_valid && (beat_stream == s) && (beat_index == 3'd0)) begin
++          top <= top + 7'd1;
++        end
++        if (pass_go && (pass_stream == s)) begin
++          base <= base + CHUNK;
++        end
+       end
+     end
+ 
++    // base is a multiple of 8, so adding 35 carries only into bits 6:5
+     assign span = top - base;
+-    assign pass_top[s] = top;
++    assign first = (span < SPAN_TOP) ? top : {base[6:5] + 2'd1, base[4:3], 3'b011};
++    assign pass_top[s] = first;
+     assign pass_base[s] = base;
+-    assign first_frame[s] = top;
++    assign first_frame[s] = first;
+     assign first_write[s] = (span <= WRITTEN_TOP);
+     assign first_last[s] = (span == 7'd0);
+     assign covered[s] = base;
+--- a/rtl/chunk_seq.sv
++++ b/rtl/chunk_seq.sv
+@@ -9,6 +9,7 @@
+   output logic        busy,
+   output logic [1:0]  stream_awake,
+ 
++  input  logic        s_axis_tlast,
+   input  logic        beat_valid,
+   input  logic        beat_stream,
+   input  logic [2:0]  beat_index,
+@@ -108,6 +109,14 @@
+   logic        purge_removed;
+   logic        restart_quiet;
+ 
++  // end of utterance
++  logic        last_sampled;
++  logic        mark;
++  logic [1:0]  ending;
++  logic [1:0]  ending_set;
++  logic        from_ending;
++  logic        ending_done;
++
+   // arrival order of queued forward frames, one stream bit per frame
+   logic        order [128];
+   logic [7:0]  order_head;
+@@ -213,7 +222,10 @@
+ 
+   assign restart_active = restart_pending;
+ 
+-  assign frames_allowed = run && (restart_pending == 2'b00) && (slot_free == 2'b11);
++  // the input stops after a marked frame until its stream has sent every frame and restarted.
++  // s_axis_tlast is read straight from the port with beat 7, since s_axis_tready for the next frame is set then.
++  assign frames_allowed = run && (restart_pending == 2'b00) && (slot_free == 2'b11) && (ending == 2'b00) && !mark
++                          && !(s_axis_tlast && (beat_index == 3'd6));
+ 
+   // a swap starts only from a quiet forward direction, registered and cleared as a step starts
+   always_ff @(posedge clk or negedge rst_n) begin
+@@ -441,6 +453,9 @@
+       from_queue = 1'b1;
+     end else if (lookahead_done) begin
+       pass_candidate_valid = !restart_pending[lookahead_stream];
++    end else if (from_ending) begin
++      pass_candidate_valid = !restart_pending[ending[1]];
++      pass_candidate = ending[1];
+     end
+   end
+ 
+@@ -461,6 +476,26 @@
+     end
+   end
+ 
++  // end of utterance
++  // the passes that a mark makes ready follow every queued pass, since no frame is taken after the mark
++  assign mark = beat_valid && (beat_index == 3'd7) && last_sampled;
++  assign from_ending = (pass_count == 3'd0) && (ending != 2'b00);
++  assign ending_done = rev_new_go && from_ending && rev_first_write[ending[1]];
++
++  for (genvar s = 0; s < 2; s++) begin : g_ending
++    assign ending_set[s] = mark && (beat_stream == s) && !restart_pending[s];
++  end
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      last_sampled <= 1'b0;
++      ending <= 2'b00;
++    end else begin
++      last_sampled <= s_axis_tlast;
++      ending <= (ending | ending_set) & ~stream_clear;
++    end
++  end
++
+   assign rev_new_go = !rev_active && run && pass_candidate_valid && first_slot_ok[pass_candidate] && rev_step_idle && !rev_step_start;
+   assign rev_next_go = rev_active && rev_step_idle && !rev_step_start && run_slot_ok;
+   assign rev_stream = rev_active ? rev_run_stream : pass_candidate;
+@@ -602,7 +637,10 @@
+                          && input_idle
+                          && !fwd_done[restart_stream]
+                          && !pass_done[restart_stream]
+-                         && (run ? !unsent[restart_stream] : !send_ready[restart_stream])
++                         // the ring counts a short last pass as a whole chunk, so an ended utterance waits for its
++                         // forward queue to empty and its last frame to leave instead
++                         && (ending[restart_stream] ? !fwd_queued[restart_stream] && !send_ready[restart_stream]
++                                                    : (run ? !unsent[restart_stream] : !send_ready[restart_stream]))
+                          && out_idle;
+ 
+   assign remove = fwd_commit || ((restart_state == RESTART_PURGE) && head_ready[restart_stream] && !purge_removed);
+@@ -622,8 +660,9 @@
+       zero_go <= 1'b0;
+       stream_clear <= 2'b00;
+       purge_removed <= remove && !fwd_commit;
+-      restart_pending <= restart_pending | restart_req;
+-      restart_requested <= restart_requested | restart_req;
++      // a host request made while an ended utterance finishes joins its restart
++      restart_pending <= restart_pending | (restart_req & ~(ending | ending_set)) | (ending & {2{ending_done}});
++      restart_requested <= restart_requested | restart_req | ending_set;
+       case (restart_state)
+         RESTART_IDLE: begin
+           if (restart_pending != 2'b00) begin
+--- a/rtl/blstm_enc.sv
++++ b/rtl/blstm_enc.sv
+@@ -8,9 +8,7 @@
+   input  logic        s_axis_tvalid,
+   output logic        s_axis_tready,
+   input  logic        s_axis_tuser,
+-  // verilator lint_off UNUSEDSIGNAL
+   input  logic        s_axis_tlast,
+-  // verilator lint_on UNUSEDSIGNAL
+ 
+   output logic [63:0] m_axis_tdata,
+   output logic        m_axis_tvalid,
+@@ -286,6 +284,9 @@
+     .rst_n       (core_rst_n),
+     .stream_clk  (stream_clk),
+     .clear       (stream_clear),
++    .beat_valid  (beat_valid),
++    .beat_stream (beat_stream),
++    .beat_index  (beat_index),
+     .pass_stream (rev_pass_stream),
+     .step_go     (rev_step_go),
+     .pass_go     (rev_pass_go),
+@@ -447,6 +448,7 @@
+     .restart_active    (restart_active),
+     .busy              (busy),
+     .stream_awake      (stream_awake),
++    .s_axis_tlast      (s_axis_tlast),
+     .beat_valid        (beat_valid),
+     .beat_stream       (beat_stream),
+     .beat_index        (beat_index),
