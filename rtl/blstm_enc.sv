@@ -416,7 +416,7 @@ module blstm_enc (
   );
 
   // sequencer
-  logic       preload_go;
+  logic [1:0] preload_go;
   logic       preload_done;
   logic       swap_go;
   logic       swap_save;

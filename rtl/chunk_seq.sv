@@ -58,7 +58,7 @@ module chunk_seq (
   input  logic        rev_h_valid,
   input  logic        rev_operand_x0,
 
-  output logic        preload_go,
+  output logic [1:0]  preload_go,
   input  logic        preload_done,
   output logic        swap_go,
   output logic        swap_save,
@@ -194,19 +194,23 @@ module chunk_seq (
     if (!rst_n) begin
       bias_loaded <= 1'b0;
       preload_busy <= 1'b0;
-      preload_go <= 1'b0;
+      preload_go <= 2'b00;
     end else begin
-      preload_go <= 1'b0;
+      preload_go <= 2'b00;
       if (!enable) begin
         bias_loaded <= 1'b0;
       end else if (preload_done) begin
         bias_loaded <= 1'b1;
+      end else if (!bias_loaded && !preload_busy && !fwd_step_start && !rev_step_start && !fwd_quiet && !rev_quiet) begin
+        bias_loaded <= 1'b1;
       end
+      // Only an idle direction is loaded. A running one already holds its next pass's biases, and it may
+      // be waiting for an output slot that only the forward steps after this enable can free.
       if (preload_done) begin
         preload_busy <= 1'b0;
-      end else if (enable && !bias_loaded && !preload_busy && fwd_quiet && rev_quiet && !fwd_step_start && !rev_step_start) begin
+      end else if (enable && !bias_loaded && !preload_busy && !fwd_step_start && !rev_step_start && (fwd_quiet || rev_quiet)) begin
         preload_busy <= 1'b1;
-        preload_go <= 1'b1;
+        preload_go <= {rev_quiet, fwd_quiet};
       end
     end
   end

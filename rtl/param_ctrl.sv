@@ -6,7 +6,7 @@ module param_ctrl (
   input  logic [1:0]  fwd_pass_index,
   input  logic        rev_pass_start,
   input  logic [1:0]  rev_pass_index,
-  input  logic        preload_go,
+  input  logic [1:0]  preload_go,
   output logic        preload_done,
 
   input  logic        swap_go,
@@ -128,12 +128,14 @@ module param_ctrl (
         bias_pass[1] <= rev_pass_index + 2'd1;
         bias_word[1] <= '0;
       end
-      if (preload_go) begin
-        bias_active <= 2'b11;
-        bias_pass[0] <= '0;
-        bias_pass[1] <= '0;
-        bias_word[0] <= '0;
-        bias_word[1] <= '0;
+      for (int d = 0; d < 2; d++) begin
+        if (preload_go[d]) begin
+          bias_active[d] <= 1'b1;
+          bias_pass[d] <= '0;
+          bias_word[d] <= '0;
+        end
+      end
+      if (preload_go != 2'b00) begin
         preload_wait <= 1'b1;
       end else if (preload_wait && (bias_active == 2'b00) && (tag_valid == 3'b000)) begin
         preload_wait <= 1'b0;
