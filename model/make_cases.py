@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import bisect
 import pathlib
 import random
 import shutil
@@ -15,6 +16,17 @@ MIC = 1
 
 # units held near saturation in both directions, with the sign of their candidate bias
 LATCHED = {30: 1, 31: -1}
+
+# breakpoints of sig and tnh, each with the value below it, and their one's complement negatives
+SIG_EDGES = (4095, 4096, 9727, 9728, 20479, 20480)
+TNH_EDGES = (2047, 2048, 4863, 4864, 10239, 10240)
+SIG_BREAKS = (4096, 9728, 20480)
+
+# boundary case: target frames, feature levels that set each accumulator, and the reach of a row around its bias
+TARGET_FRAMES = 16
+COARSE = 127
+REACH = COARSE * COARSE + COARSE // 2
+SATURATED = 20480
 
 
 def pack_weights(table):
@@ -87,6 +99,131 @@ def interleave(*streams):
     return merged
 
 
+def with_negatives(values):
+    return list(values) + [-value - 1 for value in values]
+
+
+def level(v, tanh=False, shift=0):
+    """sig(v) or tnh(v), taken from the segment shift places away from v's own."""
+    w = 2 * v if tanh else v
+    magnitude = w if w >= 0 else -w - 1
+    index = min(3, max(0, sum(magnitude >= edge for edge in SIG_BREAKS) + shift))
+    p = (4096, (magnitude >> 5) + 3456, (magnitude >> 3) + 2560, (magnitude >> 2) + 2048)[3 - index]
+    p = p if w >= 0 else model.ONE - p
+    return 2 * p - model.ONE if tanh else p
+
+
+def beside(v, tanh=False):
+    """Segment shift that moves v across the breakpoint next to it."""
+    w = 2 * v if tanh else v
+    magnitude = w if w >= 0 else -w - 1
+    return -1 if magnitude in SIG_BREAKS else 1
+
+
+def lane_step(levels, c_prev):
+    i, f, g, o = levels
+    c = model.saturate((f * c_prev + i * g + 2048) >> 12, 16)
+    return model.saturate((o * model.tnh(c) + 65536) >> 17, 8), c
+
+
+def probe_visible(sums, gate, c_prev):
+    """Whether h changes when the probed gate's activation is taken from the segment beside it."""
+    tanh = gate == 2
+    levels = [level(a, p == 2) for p, a in enumerate(sums)]
+    h, c = lane_step(levels, c_prev)
+    levels[gate] = level(sums[gate], tanh, beside(sums[gate], tanh))
+    return lane_step(levels, c_prev)[0] != h, c
+
+
+def safe_tnh_inputs():
+    """Setup inputs for g, as (tnh level, input) in level order.
+
+    They keep 600 away from every tnh breakpoint, so that a moved breakpoint cannot also move the setup.
+    """
+    edges = [edge // 2 for edge in SIG_BREAKS]
+    values = [v for v in range(-9600, 9600, 8)
+              if all(abs((v if v >= 0 else -v - 1) - edge) > 600 for edge in edges)]
+    return sorted((level(v, True), v) for v in values)
+
+
+def boundary_lane(bias_i, bias_g, lane, safe):
+    """Accumulator targets (i, f, g, o) of one lane for its target frames, in the order the lane steps them.
+
+    Each breakpoint of sig and tnh next to 9728 is probed in a frame of its own, after a setup frame that leaves a
+    cell state for which h shows the probed activation moved to the next segment. f and o stay saturated, so c
+    carries over and h follows tnh(c). The setup and the free gates take the other breakpoints in turn.
+    """
+    def reachable(values, bias):
+        return [v for v in values if abs(v - bias) <= REACH]
+
+    # only the breakpoint at 9728 (4864 for tnh) has a step, so the setup and free gates keep off it
+    probed_sig = with_negatives((9727, 9728))
+    probed_tnh = with_negatives((4863, 4864))
+    probes = [(2, v) for v in probed_tnh] + [(0, v) for v in probed_sig]
+    probes = probes[lane % 8:] + probes[:lane % 8]
+    setup_i = reachable([v for v in with_negatives(SIG_EDGES) if v not in probed_sig], bias_i)
+    free_g = reachable([v for v in with_negatives(TNH_EDGES) if v not in probed_tnh], bias_g)
+    strong_i = min(SATURATED, bias_i + REACH)
+    setup_g = [(g, a_g) for g, a_g in safe if abs(a_g - bias_g) <= REACH]
+    setup_levels = [g for g, _ in setup_g]
+    targets = []
+    c = 0
+    for number, (gate, value) in enumerate(probes):
+        if gate == 2:
+            choices = [[strong_i, SATURATED, value, SATURATED]]
+        else:
+            choices = [[value, SATURATED, free_g[(lane + number + k) % len(free_g)], SATURATED]
+                       for k in range(len(free_g))]
+
+        # the probe should leave c near zero, so that the next setup can reach every cell state it needs
+        found = None
+        for probe in choices:
+            step = lane_step([level(a, p == 2) for p, a in enumerate(probe)], 0)[1]
+            for shift in range(len(setup_i)):
+                a_i = setup_i[(lane + number + shift) % len(setup_i)]
+                i = level(a_i)
+                middle = bisect.bisect(setup_levels, (-step - c) * model.ONE // max(i, 1))
+                for _, a_g in setup_g[max(0, middle - 64):middle + 64]:
+                    setup = [a_i, SATURATED, a_g, SATURATED]
+                    c_setup = lane_step([level(a, p == 2) for p, a in enumerate(setup)], c)[1]
+                    visible, c_probe = probe_visible(probe, gate, c_setup)
+                    if visible and (found is None or abs(c_probe) < abs(found[2])):
+                        found = setup, probe, c_probe
+                if found and abs(found[2]) < 512:
+                    break
+            if found and abs(found[2]) < 512:
+                break
+        if found is None:
+            raise ValueError(f"no setup shows the breakpoint probe {value} of lane {lane}")
+        targets += found[:2]
+        c = found[2]
+    return targets
+
+
+def case_boundary(rng):
+    weights = [[[[0] * (2 * model.FEATURES) for _ in range(model.UNITS)] for _ in range(model.GATES)]
+               for _ in range(2)]
+    biases = [[[SATURATED] * model.UNITS for _ in range(model.GATES)] for _ in range(2)]
+    safe = safe_tnh_inputs()
+    for d in range(2):
+        order = list(range(TARGET_FRAMES)) if d == 0 else list(reversed(range(TARGET_FRAMES)))
+        for j in range(model.UNITS):
+            # the forward padding drives c far up or down, and the reverse padding leaves c at zero
+            biases[d][0][j] = 5376 if j % 2 == 0 else -5376
+            biases[d][2][j] = (10240 if j % 4 < 2 else -10241) if d == 0 else 0
+            for t, sums in zip(order, boundary_lane(biases[d][0][j], biases[d][2][j], j + 8 * d, safe)):
+                for p in (0, 2):
+                    coarse = round((sums[p] - biases[d][p][j]) / COARSE)
+                    weights[d][p][j][2 * t] = coarse
+                    weights[d][p][j][2 * t + 1] = sums[p] - biases[d][p][j] - COARSE * coarse
+
+    frames = utterance(rng, PEN, 0, 36)
+    for t in range(TARGET_FRAMES):
+        frames[t].features[2 * t] = COARSE
+        frames[t].features[2 * t + 1] = 1
+    return pack_weights(weights), {"params": pack_biases(biases)}, frames
+
+
 def case_smoke(rng):
     weights = random_weights(rng)
     biases = random_biases(rng, 16384)
@@ -153,6 +290,7 @@ CASES = {
     "bias": (case_bias, 505),
     "reset": (case_reset, 606),
     "eco": (case_eco, 707),
+    "boundary": (case_boundary, 808),
 }
 
 

@@ -10,7 +10,7 @@ cases:
 check-cases:
 	@scratch=$$(mktemp -d) && \
 	$(PYTHON) model/make_cases.py --out $$scratch --quiet && \
-	diff -r -q -x README.rst $(CASES_DIR) $$scratch; \
+	diff -r -q -x README.rst -x floorplan_bad $(CASES_DIR) $$scratch; \
 	status=$$?; rm -rf $$scratch; \
 	if [ $$status -ne 0 ]; then echo "tests/cases differs from model/make_cases.py output"; fi; \
 	exit $$status

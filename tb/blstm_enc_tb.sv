@@ -9,8 +9,8 @@ module blstm_enc_tb;
   localparam real FRAME_CYCLES_GOAL = 400.0;
   localparam int WORKLOAD_PASSES = 6;
   localparam int ACK_CYCLES = 16;
-  localparam int ACK_CYCLES_NEAR_RESET = 64;
-  localparam int RESET_SETTLE_CYCLES = 8;
+  localparam int RESTART_CYCLES = 100;
+  localparam int SYNC_EDGES = 3;
   localparam real RESET_NS = 160.0;
   localparam int STREAM_FRAMES = 4096;
   localparam int INPUT_FRAMES = 8192;
@@ -98,12 +98,14 @@ module blstm_enc_tb;
   string traffic_reset_kind = "";
   int tuser_flip_frame = -1;
   int disable_frame = -1;
+  bit step_sweep = 1'b0;
   bit check_latency = 1'b0;
   bit failed = 1'b0;
   bit powered = 1'b0;
 
   longint core_cycle = 0;
   longint reg_cycle = 0;
+  real reg_rise_ns = -1000.0;
   longint progress = 0;
 
   // clocks
@@ -120,7 +122,10 @@ module blstm_enc_tb;
     #1.7;
     forever begin
       #(reg_period_ns / 2.0);
-      if (!clk_reg) reg_cycle++;
+      if (!clk_reg) begin
+        reg_cycle++;
+        reg_rise_ns = $realtime;
+      end
       clk_reg = !clk_reg;
     end
   end
@@ -333,35 +338,91 @@ module blstm_enc_tb;
   // register port monitor
   bit reg_open = 1'b0;
   bit reg_open_write = 1'b0;
-  bit reg_near_reset = 1'b0;
   bit reg_ack_before = 1'b0;
+  bit reg_cut = 1'b0;
+  bit reg_cut_at_edge = 1'b0;
+  bit reg_kept = 1'b0;
+  bit reg_held = 1'b0;
+  bit reg_ack_cut = 1'b0;
+  bit reg_ack_cut_at_edge = 1'b0;
+  bit reg_ack_kept = 1'b0;
+  bit reg_ack_held = 1'b0;
   longint reg_start = 0;
-  longint reg_release = -1000;
+  longint reg_deadline = 0;
+  longint core_fall_cycle = -1000;
+  longint core_rise_cycle = -1000;
+  longint port_rise_cycle = -1000;
   int reg_reset_count = 0;
   int reg_ack_worst = 0;
+  int reg_held_worst = -1;
   longint reg_ack_cycle = -1;
   logic [31:0] reg_ack_data = '0;
 
-  always @(posedge rst_core_n or posedge rst_reg_n) begin
-    reg_release = reg_cycle;
-  end
+  // clk_reg edges from the release of rst_core_n until the port may start an access: the restart after reset
+  // (under RESTART_CYCLES of clk_core) and the two-flop synchronizer that brings its end to the port
+  function automatic int core_hold_edges();
+    return int'($ceil(RESTART_CYCLES * core_period_ns / reg_period_ns)) + SYNC_EDGES;
+  endfunction
+
+  function automatic bit core_holding();
+    return !rst_core_n || reg_cycle <= core_rise_cycle + core_hold_edges();
+  endfunction
 
   always @(negedge rst_reg_n) begin
     reg_reset_count++;
   end
 
-  bit reg_cut = 1'b0;
-  longint reg_cut_cycle = 0;
-  longint core_fall_cycle = -1000;
+  always @(posedge rst_reg_n) begin
+    port_rise_cycle = reg_cycle;
+  end
 
+  always @(posedge rst_core_n) begin
+    core_rise_cycle = reg_cycle;
+  end
+
+  // the clock process may run before or after a reset change in the same time step, so both edges are compared
+  function automatic bit at_reg_edge();
+    real since;
+    since = $realtime - reg_rise_ns;
+    return since < 0.001 || reg_period_ns - since < 0.001;
+  endfunction
+
+  // an access open at the fall of rst_core_n is cut, unless its registered reg_ack has already risen, and one not
+  // yet started waits for the restart. A fall at the very clk_reg edge that raises reg_ack may go either way.
   always @(negedge rst_core_n) begin
     core_fall_cycle = reg_cycle;
-    if (reg_open) begin
-      reg_near_reset = 1'b1;
-      reg_cut = 1'b1;
-      reg_cut_cycle = reg_cycle;
+    if (reg_open && !reg_held) begin
+      if (at_reg_edge()) begin
+        reg_cut_at_edge = 1'b1;
+      end else if (reg_ack === 1'b1) begin
+        reg_kept = 1'b1;
+      end else begin
+        reg_cut = 1'b1;
+      end
     end
   end
+
+  function automatic string access_note();
+    string note;
+    note = "";
+    if (reg_held) note = ", held over a core reset";
+    if (reg_cut) note = ", cut by a core reset";
+    if (reg_cut_at_edge) note = ", met by a core reset at a clk_reg edge";
+    return note;
+  endfunction
+
+  task automatic open_access();
+    reg_open = 1'b1;
+    reg_cut = 1'b0;
+    reg_cut_at_edge = 1'b0;
+    reg_kept = 1'b0;
+    reg_held = core_holding();
+    reg_start = reg_cycle;
+    reg_open_write = reg_we;
+    reg_deadline = reg_cycle + ACK_CYCLES;
+    // the first access after a port reset may wait for the core side to finish the one that the reset cut
+    if (reg_cycle <= port_rise_cycle + ACK_CYCLES) reg_deadline = port_rise_cycle + SYNC_EDGES + 2 * ACK_CYCLES;
+  endtask
 
   always @(posedge clk_reg) begin
     if (powered) begin
@@ -371,43 +432,51 @@ module blstm_enc_tb;
         reg_ack_before = 1'b0;
       end else begin
         if ($isunknown(reg_ack)) fail("reg_ack is unknown");
+
+        // a cut access has no limit of its own, so it gets the time of one held over the reset
+        if (reg_open && (reg_held || reg_cut || reg_cut_at_edge) && rst_core_n) begin
+          reg_deadline = (reg_start > core_rise_cycle ? reg_start : core_rise_cycle) + core_hold_edges() + ACK_CYCLES;
+        end
+
         if (reg_ack) begin
-          if (!reg_open) fail($sformatf("reg_ack with no access open, %0d clk_reg cycles after a reset was released",
-                                        reg_cycle - reg_release));
+          if (!reg_open) fail("reg_ack with no access open");
           if (reg_ack_before) fail("reg_ack is high for more than one cycle");
           if ($isunknown(reg_rdata)) fail("reg_rdata is unknown in reg_ack");
           if (reg_open_write && reg_rdata != '0) begin
             fail($sformatf("reg_rdata is %h in the reg_ack of a write", reg_rdata));
           end
-          // the limit in clk_reg cycles holds at the specified period, and not with the faster load clock
-          if (!reg_near_reset && reg_period_ns > 39.6) begin
-            if (reg_cycle - reg_start > ACK_CYCLES) begin
-              fail($sformatf("reg_ack came %0d clk_reg cycles after the start", reg_cycle - reg_start));
+          if (reg_cut && reg_rdata != '0) begin
+            fail($sformatf("reg_rdata is %h in the reg_ack of an access open when rst_core_n fell %0d clk_reg cycles before",
+                           reg_rdata, reg_cycle - core_fall_cycle));
+          end
+
+          // the limits in clk_reg cycles hold at the specified period, and not with the faster load clock
+          if (reg_period_ns > 39.6) begin
+            if (reg_cycle > reg_deadline) begin
+              fail($sformatf("reg_ack came %0d clk_reg cycles after the start%s", reg_cycle - reg_start, access_note()));
             end
-            if (reg_cycle - reg_start > reg_ack_worst) reg_ack_worst = int'(reg_cycle - reg_start);
+            if (reg_held && !reg_cut) begin
+              if (reg_cycle - core_rise_cycle > reg_held_worst) reg_held_worst = int'(reg_cycle - core_rise_cycle);
+            end else if (reg_deadline == reg_start + ACK_CYCLES && reg_cycle - reg_start > reg_ack_worst) begin
+              reg_ack_worst = int'(reg_cycle - reg_start);
+            end
           end
           reg_open = 1'b0;
           reg_ack_cycle = reg_cycle;
           reg_ack_data = reg_rdata;
+          reg_ack_cut = reg_cut;
+          reg_ack_cut_at_edge = reg_cut_at_edge;
+          reg_ack_kept = reg_kept;
+          reg_ack_held = reg_held;
           progress++;
         end else begin
           if (reg_rdata !== '0) fail($sformatf("reg_rdata is %h outside reg_ack", reg_rdata));
           if (reg_open) begin
-            if (reg_cycle - reg_start > ACK_CYCLES_NEAR_RESET) fail("an access near a reset has no reg_ack");
-          end else if (reg_req && rst_core_n) begin
-            reg_open = 1'b1;
-            reg_cut = 1'b0;
-            reg_start = reg_cycle;
-            reg_open_write = reg_we;
-            reg_near_reset = reg_cycle - reg_release < RESET_SETTLE_CYCLES;
-          end else if (reg_req && reg_cycle - core_fall_cycle <= 2) begin
-            // the port learns of a core reset through its synchronizer, so an access can start in these two edges
-            reg_open = 1'b1;
-            reg_cut = 1'b1;
-            reg_cut_cycle = core_fall_cycle;
-            reg_start = reg_cycle;
-            reg_open_write = reg_we;
-            reg_near_reset = 1'b1;
+            if (reg_period_ns > 39.6 && rst_core_n && reg_cycle > reg_deadline) begin
+              fail($sformatf("no reg_ack %0d clk_reg cycles after the start%s", reg_cycle - reg_start, access_note()));
+            end
+          end else if (reg_req) begin
+            open_access();
           end
         end
         reg_ack_before = reg_ack;
@@ -424,6 +493,7 @@ module blstm_enc_tb;
   longint restart_acked = 0;
   longint restart_ready = -1;
 
+  // a registered s_axis_tready may still show the old CTRL.ENABLE for two clk_core cycles after the reg_ack
   task automatic clear_enable_later(input int generation);
     after_core_edges(2);
     if (generation == enable_generation) may_be_enabled = 1'b0;
@@ -616,6 +686,9 @@ module blstm_enc_tb;
   int latency_worst = -1;
   int queued_latency_worst = -1;
   int frames_matched = 0;
+  int stalls_left = 0;
+  longint next_stall = 0;
+  bit stall_due = 1'b0;
 
   task automatic pass_sent(input int stream, input int number);
     longint ready;
@@ -657,6 +730,9 @@ module blstm_enc_tb;
                        number, latency, limit));
       end
     end
+    // a long stall starts as a pass begins to leave, so that the next pass of the other stream, or of the same
+    // one, meets output slots that are still taken
+    if (stalls_left > 0 && core_cycle >= next_stall) stall_due = 1'b1;
     if (pass_total < PASSES) pass_cycle[pass_total] = out_first_cycle;
     pass_total++;
     last_pass_cycle = out_first_cycle;
@@ -744,19 +820,21 @@ module blstm_enc_tb;
   end
 
   // output ready
+  bit output_hold = 1'b0;
   int stall_left = 0;
-  int stalls_left = 0;
-  longint next_stall = 0;
 
   initial begin
     forever begin
       after_core_edges(1);
-      if (stall_left > 0) begin
+      if (output_hold) begin
+        m_axis_tready = 1'b0;
+      end else if (stall_left > 0) begin
         stall_left--;
         m_axis_tready = 1'b0;
-      end else if (stalls_left > 0 && next_stall > 0 && core_cycle >= next_stall) begin
+      end else if (stall_due) begin
+        stall_due = 1'b0;
         stalls_left--;
-        stall_left = 10000 + int'(draw(1) % 5000);
+        stall_left = 14000 + int'(draw(1) % 1000);
         next_stall = core_cycle + 20000 + longint'(draw(1) % 10000);
         $display("m_axis_tready held low for %0d cycles from core cycle %0d", stall_left + 1, core_cycle);
         m_axis_tready = 1'b0;
@@ -823,9 +901,8 @@ module blstm_enc_tb;
     rst_reg_n = 1'b1;
     #13.3;
     rst_core_n = 1'b1;
-    wait_idle();
+    reg_expect(STATUS_ADDRESS, '0, "STATUS, first access after reset");
     reg_expect(CTRL_ADDRESS, '0, "CTRL after reset");
-    reg_expect(STATUS_ADDRESS, '0, "STATUS after reset");
   endtask
 
   // input driver
@@ -895,7 +972,6 @@ module blstm_enc_tb;
   bit traffic_reset_done = 1'b0;
 
   task automatic traffic_reset();
-    logic [31:0] status;
     string what;
     if (traffic_reset_kind == "core") begin
       wait (in_beat != 0 || send_done);
@@ -911,8 +987,7 @@ module blstm_enc_tb;
     end
     $display("%s at %0.1f ns, %0d pen and %0d mic frames received", what, $realtime, expect_head[0], expect_head[1]);
     assert_resets(1'b1, traffic_reset_kind == "both");
-    reg_read(STATUS_ADDRESS, status);
-    if ((status & ~BUSY) != '0) fail($sformatf("STATUS reads %h right after the core reset", status));
+    reg_expect(STATUS_ADDRESS, '0, "STATUS, first access after the core reset");
     reg_expect(CTRL_ADDRESS, '0, "CTRL after the core reset");
     traffic_reset_done = 1'b1;
   endtask
@@ -955,6 +1030,10 @@ module blstm_enc_tb;
           traffic_reset();
         join_none
       end
+      // after a long first gap, frame periods of STEP_CYCLES, then one cycle more each frame, so that a forward
+      // step starts in each cycle of the previous step's gate loop
+      if (step_sweep && i == 1) after_core_edges(2 * STEP_CYCLES);
+      if (step_sweep && i > 1) after_core_edges(STEP_CYCLES - 8 + i - 2);
       send_frame(i);
       if (reset_next) wait (traffic_reset_done);
     end
@@ -1090,11 +1169,37 @@ module blstm_enc_tb;
     for (int i = 0; i < frame_total; i++) send_frame(i);
   endtask
 
-  task automatic midpass_run();
-    reg_write(CTRL_ADDRESS, ENABLE);
+  // the case's frames followed by frames 0 to 23 again, so that pass 1 is ready behind pass 0
+  task automatic send_long_utterance(output longint first_frame);
+    send_frame(0);
+    first_frame = in_taken_cycle;
+    for (int i = 1; i < frame_total; i++) send_frame(i);
+    for (int i = 0; i < 24; i++) send_frame(i);
+  endtask
 
-    // a restart requested while the pass runs waits for the pass and its frames
-    for (int i = 0; i < frame_total; i++) send_frame(i);
+  task automatic wait_output_valid();
+    longint deadline;
+    deadline = core_cycle + 2 * PASS_CYCLES;
+    while (!m_axis_tvalid) begin
+      if (core_cycle > deadline) fail("no output frame after the pass");
+      after_core_edges(1);
+    end
+  endtask
+
+  // forward steps that can have started after a disable acknowledged at cycle disabled: one each STEP_CYCLES from
+  // the last beat of frame 0, and one more that the sequencer had already chosen when the disable came
+  function automatic int steps_started(input longint first_frame, input longint disabled);
+    return int'((disabled - first_frame) / STEP_CYCLES) + 2;
+  endfunction
+
+  task automatic midpass_run();
+    longint first_frame;
+    longint disabled;
+    int stepped;
+
+    // restart while pass 0 runs and pass 1 waits: pass 0 is stepped and sent, pass 1 is dropped
+    reg_write(CTRL_ADDRESS, ENABLE);
+    send_long_utterance(first_frame);
     after_core_edges(200);
     reg_write(CTRL_ADDRESS, ENABLE | RESTART_PEN);
     reg_expect(CTRL_ADDRESS, ENABLE | RESTART_PEN, "CTRL with a restart pending during a pass");
@@ -1105,22 +1210,72 @@ module blstm_enc_tb;
     wait_restart();
     forget_stream(0);
 
-    // a disable during the pass lets it end, BUSY falls, and the frames left wait for the next enable
+    // disable during the pass: it ends, and its complete frames keep BUSY set while the output is held
     expect_head[0] = 0;
-    for (int i = 0; i < frame_total; i++) send_frame(i);
+    send_frame(0);
+    first_frame = in_taken_cycle;
+    for (int i = 1; i < frame_total; i++) send_frame(i);
     after_core_edges(200);
+    check_latency = 1'b0;
+    output_hold = 1'b1;
     reg_write(CTRL_ADDRESS, '0);
+    stepped = steps_started(first_frame, core_cycle);
+    wait_output_valid();
+    after_core_edges(2 * STEP_CYCLES);
+    reg_expect(STATUS_ADDRESS, BUSY, "STATUS with a complete frame waiting to be sent");
+    reg_write(PARAM_BASE + 13'd189, 32'h0bad_0bad);
+    reg_expect(PARAM_BASE + 13'd189, '0, "PARAM read while a frame waits to be sent");
+    reg_expect(STATUS_ADDRESS, BUSY | ACCESS_ERR, "STATUS after PARAM accesses while a frame waits");
+    output_hold = 1'b0;
     $display("disabled during the pass, waiting for STATUS.BUSY to fall");
     wait_idle();
+    reg_expect(STATUS_ADDRESS, ACCESS_ERR, "STATUS after the waiting frames left");
+    reg_write(STATUS_ADDRESS, ACCESS_ERR);
     reg_write(PARAM_BASE + 13'd189, 32'h0bad_0bad);
     reg_expect(PARAM_BASE + 13'd189, 32'h0bad_0bad, "PARAM word written while disabled and idle");
     reg_expect(STATUS_ADDRESS, '0, "STATUS after the pass");
-    $display("%0d of %0d frames sent while disabled", expect_head[0], expect_total[0]);
+    $display("%0d of %0d frames sent while disabled, at most %0d forward steps can have started", expect_head[0],
+             expect_total[0], stepped);
+    if (expect_head[0] == 0 || expect_head[0] > stepped) begin
+      fail($sformatf("%0d frames were sent while disabled, expected 1 to %0d", expect_head[0], stepped));
+    end
+    check_latency = 1'b1;
+
+    // the frames left in the ring are stepped and sent after the next enable
     reg_write(CTRL_ADDRESS, ENABLE);
+    wait_outputs(0, expect_total[0]);
+    restart_streams(RESTART_PEN);
+
+    // disable and restart in one write while pass 0 runs and pass 1 waits: only frames with both halves leave
+    expect_head[0] = 0;
+    send_long_utterance(first_frame);
+    after_core_edges(200);
+    reg_write(CTRL_ADDRESS, RESTART_PEN);
+    disabled = core_cycle;
+    wait_restart();
+    forget_stream(0);
+    wait_idle();
+    reg_expect(STATUS_ADDRESS, '0, "STATUS after a restart while disabled");
+    reg_expect(CTRL_ADDRESS, '0, "CTRL after a restart while disabled");
+
+    stepped = steps_started(first_frame, disabled);
+    $display("%0d frames sent by a restart while disabled, at most %0d forward steps can have started",
+             expect_head[0], stepped);
+    if (expect_head[0] == 0 || expect_head[0] > stepped) begin
+      fail($sformatf("a restart while disabled sent %0d frames, expected 1 to %0d", expect_head[0], stepped));
+    end
+
+    // the same utterance from a cleared state
+    expect_head[0] = 0;
+    reg_write(CTRL_ADDRESS, ENABLE);
+    for (int i = 0; i < frame_total; i++) send_frame(i);
   endtask
 
   // reset sweep
   logic [31:0] known [logic [12:0]];
+  int cut_count = 0;
+  int kept_count = 0;
+  int held_count = 0;
 
   task automatic sweep_write(input logic [12:0] address, input logic [31:0] data);
     reg_write(address, data);
@@ -1155,11 +1310,12 @@ module blstm_enc_tb;
     logic [31:0] data;
     logic [31:0] after;
     bit acked;
+    bit cut;
+    bit cut_at_edge;
+    bit held;
     bit access_done;
     bit core;
     bit register;
-    real access_end;
-    real released;
     string label;
 
     core = kind != 1;
@@ -1170,62 +1326,52 @@ module blstm_enc_tb;
     old_value = known[target];
     new_value = {8'ha5, 8'(kind), 16'(iteration)};
     access_done = 1'b0;
-    access_end = 0.0;
-    released = 0.0;
+    cut = 1'b0;
+    cut_at_edge = 1'b0;
+    held = 1'b0;
 
     after_reg_edges(1);
     fork
       begin
         reg_access(write, target, new_value, data, acked, 1'b0);
-        access_end = $realtime;
+        cut = acked && reg_ack_cut;
+        cut_at_edge = acked && reg_ack_cut_at_edge;
+        held = acked && reg_ack_held;
+        if (acked && reg_ack_kept) kept_count++;
         access_done = 1'b1;
       end
       begin
         #(reg_period_ns * 0.9 + offset);
         assert_resets(core, register);
-        released = $realtime;
         wait (access_done);
         if (core) begin
-          reg_read(STATUS_ADDRESS, after);
+          reg_expect(STATUS_ADDRESS, '0, {label, ": STATUS after the reset"});
+          reg_expect(CTRL_ADDRESS, '0, {label, ": CTRL after the reset"});
         end else begin
           sweep_write(second, ~new_value);
+          reg_expect(CTRL_ADDRESS, '0, {label, ": CTRL"});
         end
       end
     join
 
-    // an access that waited out the core reset meets the restart that follows it, and may be refused
-    if (core && acked && !write && data != '0 && data != old_value) begin
-      fail($sformatf("%s: the read returned %h, neither zero nor %h", label, data, old_value));
-    end
-    if (core && acked && !write && reg_cut && reg_ack_cycle - reg_cut_cycle > 3 && data != '0) begin
-      fail($sformatf("%s: the read open at the reset returned %h, %0d clk_reg cycles later", label, data,
-                     reg_ack_cycle - reg_cut_cycle));
-    end
-    if (!core && acked && !write && data != old_value) begin
+    // an access that the reset did not cut is performed in full, even when it waited for the restart
+    if (acked && !cut && !write && data != old_value && !(cut_at_edge && data == '0)) begin
       fail($sformatf("%s: the read returned %h, expected %h", label, data, old_value));
     end
-    if (core) begin
-      logic [31:0] allowed;
-      allowed = acked && access_end > released ? BUSY | ACCESS_ERR : BUSY;
-      if ((after & ~allowed) != '0) fail($sformatf("%s: STATUS reads %h right after the reset", label, after));
-      wait_idle();
-      reg_read(STATUS_ADDRESS, after);
-      if ((after & ~allowed) != '0) fail($sformatf("%s: STATUS reads %h after the restart", label, after));
-      if (after != '0) reg_write(STATUS_ADDRESS, after);
-      reg_expect(CTRL_ADDRESS, '0, {label, ": CTRL"});
-      reg_expect(STATUS_ADDRESS, '0, {label, ": STATUS"});
-    end
-
     reg_read(target, after);
+    if (acked && !cut && !cut_at_edge && write && after != new_value) begin
+      fail($sformatf("%s: the write was acknowledged, but the target reads %h, expected %h", label, after, new_value));
+    end
     if (after != old_value && !(write && after == new_value)) begin
       fail($sformatf("%s: the target reads %h, expected %h%s", label, after, old_value,
                      write ? $sformatf(" or %h", new_value) : ""));
     end
     known[target] = after;
+    if (cut) cut_count++;
+    if (held) held_count++;
     sweep_check(target - 13'd1, {label, ": word below the target"});
     sweep_check(target + 13'd1, {label, ": word above the target"});
     sweep_check(second, {label, ": second word"});
-    if (!core) reg_expect(CTRL_ADDRESS, '0, {label, ": CTRL"});
   endtask
 
   task automatic reset_sweep();
@@ -1273,7 +1419,13 @@ module blstm_enc_tb;
         end
       end
     end
-    $display("%0d resets of %0.0f ns swept across register accesses", iteration, RESET_NS);
+    $display("%0d resets of %0.0f ns swept across register accesses, %0d accesses cut by a core reset, %0d completed with reg_ack high and %0d held over one",
+             iteration, RESET_NS, cut_count, kept_count, held_count);
+    if (cut_count == 0 || kept_count == 0 || held_count == 0) begin
+      fail("the sweep did not cut an access, complete one with reg_ack high and hold one over a core reset");
+    end
+    $display("held accesses: worst reg_ack %0d clk_reg cycles after the core reset ended (limit %0d)", reg_held_worst,
+             core_hold_edges() + ACK_CYCLES);
   endtask
 
   // test selection
@@ -1282,10 +1434,13 @@ module blstm_enc_tb;
     known_test = 1'b1;
     void'($value$plusargs("test=%s", test_name));
     case (test_name)
-      "smoke": case_name = "smoke";
+      "smoke": begin
+        case_name = "smoke";
+        step_sweep = 1'b1;
+      end
       "interleave": case_name = "interleave";
       "backpressure": begin
-        case_name = "interleave";
+        case_name = "workload";
         gap_percent = 25;
         ready_percent = 60;
         long_stalls = 2;
@@ -1303,7 +1458,7 @@ module blstm_enc_tb;
         traffic_reset_kind = "both";
       end
       "reset_sweep": case_name = "";
-      "regs": case_name = "smoke";
+      "regs": case_name = "boundary";
       "midpass": case_name = "smoke";
       default: known_test = 1'b0;
     endcase
@@ -1354,7 +1509,6 @@ module blstm_enc_tb;
         finish_traffic('0);
       end else begin
         reg_write(CTRL_ADDRESS, ENABLE);
-        next_stall = core_cycle + 5000;
         run_frames();
         finish_traffic('0);
         if (test_name == "workload") report_figure();
