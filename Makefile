@@ -6,6 +6,7 @@ DESIGN := blstm_enc
 BUILD := build/$(DESIGN)
 VIEWS := $(BUILD)/views
 THREADS ?= 8
+PYTHON_EXE ?= python3
 export BUILD_DIR := $(BUILD)
 export NETLIST := $(SYNTH_NETLIST)
 export THREADS
@@ -16,7 +17,14 @@ SRAM_LIBS := $(foreach sram,$(SRAMS),$(VIEWS)/$(sram)_TT_1p8V_25C.lib)
 KIT_LEFS := $(KIT_DIR)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef \
 	$(KIT_DIR)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
 SLOW_LIB := $(KIT_DIR)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+TYPICAL_LIB := $(KIT_DIR)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+FAST_LIB := $(KIT_DIR)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+RC_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+CELL_GDS := $(KIT_DIR)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+SRAM_GDS := $(foreach sram,$(SRAMS),$(KIT_DIR)/sky130_sram_macros/gds/$(sram).gds)
+STREAM_TECH := $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
 FUNC_SDC := constraints/$(DESIGN)_func.sdc
+SHIFT_SDC := constraints/$(DESIGN)_shift.sdc
 
 FLOORPLAN_INPUTS := $(SYNTH_NETLIST) flow/floorplan.tcl flow/settings.tcl $(KIT_LEFS) $(SRAM_LEFS)
 SCAN_SWAP_INPUTS := $(BUILD)/floorplan/floorplan.odb flow/scan_swap.tcl flow/settings.tcl
@@ -24,18 +32,33 @@ PDN_INPUTS := $(BUILD)/scan_swap/scan_swap.odb flow/pdn.tcl flow/settings.tcl
 PLACE_INPUTS := $(BUILD)/pdn/pdn.odb flow/place.tcl flow/settings.tcl $(FUNC_SDC) /opt/signoff/sdc.tcl \
 	$(SLOW_LIB) $(SRAM_LIBS)
 PICTURE_INPUTS := $(BUILD)/place/place.def flow/image.tcl flow/settings.tcl $(KIT_LEFS) $(SRAM_LEFS)
+TIMING_INPUTS := flow/settings.tcl flow/timing.tcl $(FUNC_SDC) $(SHIFT_SDC) /opt/signoff/sdc.tcl \
+	$(SLOW_LIB) $(FAST_LIB) $(SRAM_LIBS) $(RC_RULES)
+STITCH_INPUTS := $(BUILD)/place/place.odb flow/stitch.tcl flow/settings.tcl $(FUNC_SDC) /opt/signoff/sdc.tcl \
+	$(SLOW_LIB) $(SRAM_LIBS)
+CTS_INPUTS := $(BUILD)/stitch/stitch.odb flow/cts.tcl $(TIMING_INPUTS)
+GRT_INPUTS := $(BUILD)/cts/cts.odb flow/grt.tcl $(TIMING_INPUTS)
+ROUTE_INPUTS := $(BUILD)/grt/grt.odb $(BUILD)/grt/congestion.txt flow/route.tcl $(TIMING_INPUTS)
+FINAL_INPUTS := $(BUILD)/route/route.odb flow/final.tcl $(TIMING_INPUTS)
 
 .DEFAULT_GOAL := all
-.PHONY: all floorplan scan_swap pdn place picture views check-floorplan check-floorplan-selftest
+.PHONY: all floorplan scan_swap pdn place stitch cts grt route final picture views check-floorplan \
+	check-floorplan-selftest clock-report
 
-all: place check-floorplan
+all: final check-floorplan
 
 views: $(SRAM_LEFS) $(SRAM_LIBS)
 floorplan: $(BUILD)/floorplan/floorplan.odb
 scan_swap: $(BUILD)/scan_swap/scan_swap.odb
 pdn: $(BUILD)/pdn/pdn.odb
 place: $(BUILD)/place/place.odb $(BUILD)/place/layout.png
-picture: $(BUILD)/place/layout.png
+stitch: $(BUILD)/stitch/stitch.odb
+cts: $(BUILD)/cts/cts.odb $(BUILD)/cts/clock_report.txt
+grt: $(BUILD)/grt/congestion.txt
+route: $(BUILD)/route/route.odb $(BUILD)/route/congestion.txt
+final: $(BUILD)/final/final.gds $(BUILD)/final/layout.png $(BUILD)/final/clock_report.txt
+picture: $(BUILD)/place/layout.png $(BUILD)/final/layout.png
+clock-report: $(BUILD)/final/clock_report.txt
 
 # run-time SRAM views
 $(VIEWS)/%.lef: $(KIT_DIR)/sky130_sram_macros/lef/%.lef flow/sram_view.tcl
@@ -68,8 +91,45 @@ $(eval $(call stage,floorplan,$(FLOORPLAN_INPUTS)))
 $(eval $(call stage,scan_swap,$(SCAN_SWAP_INPUTS)))
 $(eval $(call stage,pdn,$(PDN_INPUTS)))
 $(eval $(call stage,place,$(PLACE_INPUTS)))
+$(eval $(call stage,stitch,$(STITCH_INPUTS)))
+$(eval $(call stage,cts,$(CTS_INPUTS)))
+$(eval $(call stage,grt,$(GRT_INPUTS)))
+$(eval $(call stage,route,$(ROUTE_INPUTS)))
+$(eval $(call stage,final,$(FINAL_INPUTS)))
 
 $(BUILD)/place/place.def: $(BUILD)/place/place.odb
+$(BUILD)/stitch/chains.txt $(BUILD)/stitch/stitch.v: $(BUILD)/stitch/stitch.odb
+$(BUILD)/final/final.def $(BUILD)/final/final.spef $(BUILD)/final/final.v: $(BUILD)/final/final.odb
+
+# congestion by macro channel
+# Detailed routing starts only from global routes within the overflow limit.
+$(BUILD)/grt/congestion.txt: $(BUILD)/grt/grt.odb scripts/congestion_report.tcl flow/settings.tcl
+	CHECK_DESIGN=$< CHECK_GATE=1 $(LAYPNR) -exit scripts/congestion_report.tcl > $@.new 2>&1; \
+	status=$$?; cat $@.new; mv $@.new $@; \
+	if [ $$status -ne 0 ]; then mv $@ $(@D)/congestion_failed.txt; exit 1; fi
+
+$(BUILD)/route/congestion.txt: $(BUILD)/route/route.odb scripts/congestion_report.tcl flow/settings.tcl
+	CHECK_DESIGN=$< $(LAYPNR) -exit scripts/congestion_report.tcl > $@.new 2>&1 \
+		|| { cat $@.new; exit 1; }
+	mv $@.new $@
+
+# clock tree at every corner and mode
+$(BUILD)/cts/clock_report.txt: $(BUILD)/cts/cts.odb scripts/clock_report.tcl $(TIMING_INPUTS) $(TYPICAL_LIB)
+	CHECK_DESIGN=$< $(LAYPNR) -exit scripts/clock_report.tcl > $@.new 2>&1 \
+		|| { tail -n 30 $@.new; exit 1; }
+	mv $@.new $@
+
+$(BUILD)/final/clock_report.txt: $(BUILD)/final/final.odb $(BUILD)/final/final.spef scripts/clock_report.tcl \
+		$(TIMING_INPUTS) $(TYPICAL_LIB)
+	CHECK_DESIGN=$< CHECK_PARASITICS=$(BUILD)/final/final.spef $(LAYPNR) -exit scripts/clock_report.tcl > $@.new 2>&1 \
+		|| { tail -n 30 $@.new; exit 1; }
+	mv $@.new $@
+
+# GDS of the cells, the SRAMs and the routing
+$(BUILD)/final/final.gds: $(BUILD)/final/final.def flow/stream.py $(KIT_LEFS) $(SRAM_LEFS) $(CELL_GDS) $(SRAM_GDS)
+	$(PYTHON_EXE) flow/stream.py $< $@.new $(STREAM_TECH) "$(KIT_LEFS) $(SRAM_LEFS)" "$(CELL_GDS) $(SRAM_GDS)" \
+		> $(BUILD)/final/stream.log 2>&1 || { tail -n 20 $(BUILD)/final/stream.log; exit 1; }
+	mv $@.new $@
 
 # layout picture
 $(BUILD)/place/picture.sha256: $(PICTURE_INPUTS) always
@@ -80,6 +140,11 @@ $(BUILD)/place/layout.png: $(BUILD)/place/picture.sha256
 	@test -n "$(OPENROAD)" || { echo "tools/tools.mk sets no OPENROAD for the picture"; exit 1; }
 	QT_QPA_PLATFORM=offscreen IMAGE_STAGE=place $(OPENROAD) -exit flow/image.tcl > $(BUILD)/place/picture.log 2>&1 \
 		|| { tail -n 20 $(BUILD)/place/picture.log; exit 1; }
+
+$(BUILD)/final/layout.png: $(BUILD)/final/final.def flow/image.tcl flow/settings.tcl $(KIT_LEFS) $(SRAM_LEFS)
+	@test -n "$(OPENROAD)" || { echo "tools/tools.mk sets no OPENROAD for the picture"; exit 1; }
+	QT_QPA_PLATFORM=offscreen IMAGE_STAGE=final $(OPENROAD) -exit flow/image.tcl > $(BUILD)/final/picture.log 2>&1 \
+		|| { tail -n 20 $(BUILD)/final/picture.log; exit 1; }
 
 # floorplan check
 check-floorplan: $(BUILD)/place/place.odb
@@ -101,3 +166,8 @@ check-floorplan-selftest: $(BUILD)/place/place.odb
 		grep -qF -- "$$finding" $(SELFTEST)/check.txt || { echo "selftest: not found: $$finding"; missing=1; }; \
 	done < tests/cases/floorplan_bad/expected.txt; \
 	[ $$missing -eq 0 ] && echo "selftest: the check failed on every planted fault"
+
+include scripts/ci.mk
+include tools/checks.mk
+include formal/model.mk
+include eco/eco.mk

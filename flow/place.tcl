@@ -136,11 +136,14 @@ foreach left $macros {
   }
 }
 set density_caps {}
-foreach box $channel_boxes {
+foreach box [concat $channel_boxes $edge_boxes] {
   lappend density_caps [create_blockage -region $box -max_density $channel_density]
 }
 foreach box $hub_boxes {
   lappend density_caps [create_blockage -region $box -max_density $hub_density]
+}
+foreach box $corner_boxes {
+  lappend density_caps [create_blockage -region $box -max_density $corner_density]
 }
 
 # global placement

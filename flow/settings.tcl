@@ -9,6 +9,7 @@ set tech_lef $kit_dir/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
 set cell_lef $kit_dir/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
 set sram_masters {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8}
 set slow_lib $kit_dir/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set fast_lib $kit_dir/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 
 # The SRAM views are run-time copies. Their LEF gives the inputs an antenna gate
 # area, and their Liberty drops the 0.04 ns pin slew limit that no cell meets.
@@ -51,10 +52,13 @@ set macro_places {
 }
 
 # pin groups: port pattern, edge as x1 y1 x2 y2 on the outline, layer
+# West edge pins sit at the mouths of the lane band and the channels, since
+# beside a macro their wires would crowd the narrow strip along the edge.
 set pin_groups {
-  {{scan_*}                    {0 120 0 560}        met3}
+  {{scan_*}                    {0 520 0 680}        met3}
   {{clk_core rst_core_n}       {0 690 0 705}        met3}
-  {{clk_reg rst_reg_n reg_*}   {0 980 0 1820}       met3}
+  {{clk_reg rst_reg_n reg_req reg_we reg_addr* reg_wdata*} {0 1314 0 1376} met3}
+  {{reg_rdata* reg_ack}        {0 1802 0 1868}      met3}
   {{s_axis_*}                  {2280 1460 2280 2220} met3}
   {{m_axis_*}                  {2229 0 2509 0}      met2}
 }
@@ -76,17 +80,82 @@ set scan_enable_port scan_en
 
 # placement
 set func_sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "$repo_dir/constraints/${design}_func.sdc"}]
+set shift_sdc [expr {[info exists ::env(SHIFT_SDC)] ? $::env(SHIFT_SDC) : "$repo_dir/constraints/${design}_shift.sdc"}]
+# The slow corner is judged with the largest wire capacitance, so the flow
+# estimates with it too.
+set rc_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 set dont_use_cells {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
-set layer_adjustments {met1 0.45 met2 0.35 met3 0.2 met4 0.15}
-set place_density 0.58
+set layer_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
+set place_density 0.65
 set read_data_reach 100.0
-set channel_density 45
+set channel_density 30
 set channel_boxes {
   {0 0 2219 85} {2519 0 3202 85}
   {0 1310 2219 1380} {2519 1310 3202 1380}
   {0 1796.5 1476 1873.5}
 }
+# the strip between the west edge and the macros carries the wires of the
+# west pins, so it holds no more logic than a channel
+set edge_boxes {{0 85 50 501.5} {0 893.5 50 1310} {0 1380 50 1777.5} {0 1873.5 50 2300}}
 set hub_density 48
 set hub_boxes {{1476 1796.5 2280 2300} {2016 1380 2280 1796.5}}
+# every wire between the hub and the spine passes the inner corner of the
+# notch, so the cells there are kept sparse
+set corner_density 30
+set corner_boxes {{2180 1250 2519 1380} {2180 1380 2280 1480}}
 set repair_slew_margin 20
 set repair_cap_margin 20
+
+# scan stitching
+# chain indices by clock; no chain crosses a clock domain
+set scan_chains {
+  clk_core {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14}
+  clk_reg  {15}
+}
+set sync_first_stage {\.meta\$}
+set sync_second_stage {.q$}
+set scan_port_buffer sky130_fd_sc_hd__buf_4
+
+# clock tree
+# clk_core is carried from its west pin along the lane band to a tap at the
+# spine centre, from which the tree is built
+set clock_trunks {clk_core {2369}}
+set clock_trunk_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_trunk_spacing 1200
+set macro_clock_pins {clk0 clk1}
+set macro_clock_reach 80
+set macro_clock_buffer sky130_fd_sc_hd__clkbuf_8
+set cts_max_skew 0.15
+set setup_margin 0.05
+set hold_margin 0.1
+
+# macro channels whose congestion is recorded from global routing on; the
+# gaps between neighbouring macros are found from the macro places
+set congestion_regions {
+  bottom_channel    {{0 0 2219 85} {2519 0 3202 85}}
+  lane_band         {{0 501.5 2219 893.5} {2519 501.5 3202 893.5}}
+  top_channel       {{0 1310 2219 1380} {2519 1310 3202 1380}}
+  spine             {{2219 0 2519 1380}}
+  east_region       {{3202 0 3420 1380}}
+  northwest_channel {{0 1796.5 1476 1873.5}}
+  hub               {{1476 1796.5 2280 2300} {2016 1380 2280 1796.5}}
+}
+
+# global routing
+# Capacity held back for the detailed router: met1 loses most to the rails
+# and to pin access, met2 to the vias down to the pins, while met3 and met4
+# carry mostly through wires. The placement keeps its own, larger share on
+# met1 and met2, which spreads the cells a little more.
+set route_layer_adjustments {met1 0.3 met2 0.25 met3 0.1 met4 0.1}
+# The lane band, the channel mouths at the hub and the gaps beside the
+# reverse banks keep some global overflow, a tenth of a percent of the
+# capacity, which the detailed router was seen to clear in a few passes.
+# More than this stops the flow ahead of detailed routing.
+set route_overflow_limit 10000
+set antenna_diode sky130_fd_sc_hd__diode_2
+set antenna_margin 30
+
+# detailed routing and fill
+set route_threads 8
+set decap_cells {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3}
+set fill_cells {sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

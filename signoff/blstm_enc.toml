@@ -1,10 +1,14 @@
 include = "signoff/blstm_enc.limits.toml"
 design = "design.json"
+patience = 3
+
+[vars]
+layout = "build/blstm_enc"
 
 [files]
-synth = "build/blstm_enc/synth/synth.v"
-def = "build/blstm_enc/final/final.def"
-gds = "build/blstm_enc/final/final.gds"
+synth = "$layout/synth/synth.v"
+def = "$layout/final/final.def"
+gds = "$layout/final/final.gds"
 
 [[mode]]
 name = "func"
@@ -16,11 +20,11 @@ sdc = ["constraints/blstm_enc_shift.sdc"]
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef = "build/blstm_enc/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lef = "$layout/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
-lef = "build/blstm_enc/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+lef = "$layout/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[timing.macro_pin]]
 name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]

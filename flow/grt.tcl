@@ -1,0 +1,47 @@
+source [file join [file dirname [info script]] settings.tcl]
+set stage_dir $build_dir/grt
+file mkdir $stage_dir
+set_thread_count $threads
+
+read_db $build_dir/cts/cts.odb
+source [file join [file dirname [info script]] timing.tcl]
+set ::clock_tree_built 1
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# global routes
+# Overflow is accepted here, so that the database and the congestion report
+# are written. The report then stops the flow over the overflow limit.
+global_route -allow_congestion -congestion_report_file $stage_dir/overflow.rpt
+
+# repair on the routes
+read_constraints -global_routing
+global_route -start_incremental
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+
+# antennas
+repair_antennas $antenna_diode -ratio_margin $antenna_margin
+estimate_parasitics -global_routing
+check_antennas -report_file $stage_dir/antennas.rpt
+check_placement
+
+# routed timing
+foreach scene {func_ss func_ff shift_ss shift_ff} {
+  puts "$scene:"
+  report_checks -path_delay max -scenes $scene -format end -group_path_count 1
+  report_checks -path_delay min -scenes $scene -format end -group_path_count 1
+}
+report_tns
+report_tns -min
+report_checks -path_delay max -group_path_count 1 -fields {slew capacitance fanout} \
+  -digits 3 > $stage_dir/setup_paths.rpt
+report_checks -path_delay min -group_path_count 1 -fields {slew capacitance fanout} \
+  -digits 3 > $stage_dir/hold_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/electrical.rpt
+
+write_db $stage_dir/grt.odb

@@ -1,0 +1,29 @@
+read_liberty $slow_lib
+read_liberty $fast_lib
+foreach lib $sram_libs {
+  read_liberty $lib
+}
+
+# modes and corners
+# The SRAMs have a typical view only, which serves both corners.
+set_mode shift
+set_mode func
+foreach mode {func shift} {
+  define_scene ${mode}_ss -mode $mode -liberty [concat $slow_lib $sram_libs]
+  define_scene ${mode}_ff -mode $mode -liberty [concat $fast_lib $sram_libs]
+}
+
+# wires
+set_extraction_rules_file $rc_rules
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+
+# The constraints measure the clock arrival at read time, so they are read
+# after the parasitics and read again whenever the tree changes.
+proc read_constraints {estimate} {
+  global func_sdc shift_sdc
+  estimate_parasitics $estimate
+  read_sdc -mode func $func_sdc
+  read_sdc -mode shift $shift_sdc
+  set_mode func
+}

@@ -1,0 +1,29 @@
+# continuous integration
+# Each step runs even when an earlier one fails, and the tally closes the log.
+CI_OUT := build/signoff
+CI_STEPS := ci-model ci-function ci-flow ci-early ci-floorplan
+
+.PHONY: ci $(CI_STEPS)
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+		echo "== $$step"; \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+ci-model:
+	$(MAKE) --no-print-directory -f model/model.mk check-model check-cases
+
+ci-function:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out $(CI_OUT)/ci_function
+
+ci-flow: place
+
+ci-early: $(BUILD)/place/place.def
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place/place.def --out $(CI_OUT)/ci_early
+
+ci-floorplan: check-floorplan check-floorplan-selftest
