@@ -28,7 +28,7 @@ dict for {port_name tap_x} $clock_trunks {
   for {set n 0} {$n < $count} {incr n} {
     set name ${port_name}_trunk_$n
     set buffer [odb::dbInst_create $block $trunk_master $name]
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block ${name}_out]
     $output setSigType CLOCK
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $output
