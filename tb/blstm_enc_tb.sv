@@ -1169,12 +1169,38 @@ module blstm_enc_tb;
     for (int i = 0; i < frame_total; i++) send_frame(i);
   endtask
 
-  // the case's frames followed by frames 0 to 23 again, so that pass 1 is ready behind pass 0
+  // input frames of one utterance of a stream, counted by that stream's restart marks
+  int pen_utterance [$];
+  int mic_utterance [$];
+  int mic_next_utterance [$];
+
+  task automatic find_utterance(input int stream, input int number, output int frames [$]);
+    int seen;
+    seen = -1;
+    for (int i = 0; i < frame_total; i++) begin
+      logic [31:0] control;
+      control = input_control(i);
+      if (int'(control[0]) == stream) begin
+        if (seen < 0 || control[2]) seen++;
+        if (seen == number) frames.push_back(i);
+      end
+    end
+    if (frames.size() < 36) begin
+      fail($sformatf("%s utterance %0d of case %s has %0d frames, fewer than 36", stream_name(stream), number,
+                     case_name, frames.size()));
+    end
+  endtask
+
+  task automatic send_utterance(input int frames [$]);
+    foreach (frames[k]) send_frame(frames[k]);
+  endtask
+
+  // the pen utterance followed by its frames 0 to 23 again, so that pass 1 is ready behind pass 0
   task automatic send_long_utterance(output longint first_frame);
-    send_frame(0);
+    send_frame(pen_utterance[0]);
     first_frame = in_taken_cycle;
-    for (int i = 1; i < frame_total; i++) send_frame(i);
-    for (int i = 0; i < 24; i++) send_frame(i);
+    for (int k = 1; k < pen_utterance.size(); k++) send_frame(pen_utterance[k]);
+    for (int k = 0; k < 24; k++) send_frame(pen_utterance[k]);
   endtask
 
   task automatic wait_output_valid();
@@ -1192,10 +1218,69 @@ module blstm_enc_tb;
     return int'((disabled - first_frame) / STEP_CYCLES) + 2;
   endfunction
 
+  // a disable early in pass 0, then an enable for one step, starts pass 1 of the microphone utterance. The second
+  // disable stops the forward steps before frame 15 is sent, so pass 1 waits for the output slot of frame 47 with
+  // the reverse lanes busy, and the enable after that must load the forward biases alone and resume.
+  task automatic slot_wait(input bit restart);
+    longint enabled_at;
+    int frames;
+    int sent_before;
+    int limit;
+    string note;
+
+    note = restart ? ", with a restart pending" : "";
+    frames = expect_total[1];
+    check_latency = 1'b0;
+    reg_write(CTRL_ADDRESS, ENABLE);
+    send_utterance(mic_utterance);
+    reg_write(CTRL_ADDRESS, '0);
+    wait_idle();
+    reg_write(CTRL_ADDRESS, ENABLE);
+    after_core_edges(STEP_CYCLES);
+    reg_write(CTRL_ADDRESS, '0);
+    after_core_edges(14 * STEP_CYCLES);
+    sent_before = expect_head[1];
+    if (sent_before >= 16) fail($sformatf("%0d mic frames were sent before pass 1 could wait for a slot", sent_before));
+    reg_expect(STATUS_ADDRESS, BUSY, "STATUS while mic pass 1 waits for an output slot");
+
+    // pass 1 has started and cannot end before frame 15 is stepped, so the restart waits for the enable
+    if (restart) begin
+      reg_write(CTRL_ADDRESS, RESTART_MIC);
+      after_core_edges(2 * STEP_CYCLES);
+      reg_expect(CTRL_ADDRESS, RESTART_MIC, "CTRL with a restart requested while mic pass 1 waits for an output slot");
+    end
+
+    // one step per frame still to send, and one for the bias load and the output
+    reg_write(CTRL_ADDRESS, ENABLE);
+    enabled_at = core_cycle;
+    limit = (frames - sent_before + 1) * STEP_CYCLES;
+    while (expect_head[1] < frames) begin
+      if (core_cycle > enabled_at + limit) begin
+        fail($sformatf("%0d of %0d mic frames received %0d cycles after the enable that resumes pass 1%s",
+                       expect_head[1], frames, limit, note));
+      end
+      after_core_edges(1);
+    end
+    $display("mic pass 1 resumed%s: %0d frames in %0d cycles after the enable (limit %0d)", note,
+             frames - sent_before, core_cycle - enabled_at, limit);
+    if (restart) begin
+      wait_restart();
+      forget_stream(1);
+    end
+    check_latency = 1'b1;
+  endtask
+
   task automatic midpass_run();
     longint first_frame;
     longint disabled;
     int stepped;
+
+    // one pen utterance first, then the microphone's two
+    find_utterance(0, 0, pen_utterance);
+    find_utterance(1, 0, mic_utterance);
+    find_utterance(1, 1, mic_next_utterance);
+    expect_total[0] = emitted(pen_utterance.size(), 1'b0);
+    expect_total[1] = 0;
 
     // restart while pass 0 runs and pass 1 waits: pass 0 is stepped and sent, pass 1 is dropped
     reg_write(CTRL_ADDRESS, ENABLE);
@@ -1212,9 +1297,9 @@ module blstm_enc_tb;
 
     // disable during the pass: it ends, and its complete frames keep BUSY set while the output is held
     expect_head[0] = 0;
-    send_frame(0);
+    send_frame(pen_utterance[0]);
     first_frame = in_taken_cycle;
-    for (int i = 1; i < frame_total; i++) send_frame(i);
+    for (int k = 1; k < pen_utterance.size(); k++) send_frame(pen_utterance[k]);
     after_core_edges(200);
     check_latency = 1'b0;
     output_hold = 1'b1;
@@ -1268,7 +1353,20 @@ module blstm_enc_tb;
     // the same utterance from a cleared state
     expect_head[0] = 0;
     reg_write(CTRL_ADDRESS, ENABLE);
-    for (int i = 0; i < frame_total; i++) send_frame(i);
+    send_utterance(pen_utterance);
+    wait_outputs(0, expect_total[0]);
+    restart_streams(RESTART_PEN);
+
+    // microphone pass 1 held for an output slot across a disable, resumed by an enable, then with a restart
+    expect_total[1] = emitted(mic_utterance.size(), 1'b0);
+    slot_wait(1'b0);
+    restart_streams(RESTART_MIC);
+    expect_head[1] = 0;
+    slot_wait(1'b1);
+
+    // the next utterance after that restart
+    expect_total[1] += emitted(mic_next_utterance.size(), 1'b0);
+    send_utterance(mic_next_utterance);
   endtask
 
   // reset sweep
@@ -1459,7 +1557,7 @@ module blstm_enc_tb;
       end
       "reset_sweep": case_name = "";
       "regs": case_name = "boundary";
-      "midpass": case_name = "smoke";
+      "midpass": case_name = "interleave";
       default: known_test = 1'b0;
     endcase
     if (!known_test) fail($sformatf("unknown test '%s'", test_name));
