@@ -21,6 +21,16 @@ layout = db.Layout()
 layout.read(def_file, options)
 top = layout.top_cell()
 
+# The reader keeps the LEF abstract of some macros in place of their layout,
+# so every cell layout is read once more over its abstract.
+overwrite = db.LoadLayoutOptions()
+overwrite.cell_conflict_resolution = db.LoadLayoutOptions.OverwriteCell
+for path in cell_layouts:
+    layout.read(path, overwrite)
+for cell in list(layout.top_cells()):
+    if cell.cell_index() != top.cell_index():
+        layout.prune_cell(cell.cell_index(), -1)
+
 # block pins are drawn on the pin datatype only, where the parent's wires
 # would not reach them
 pin_layers = {68: "met1", 69: "met2", 70: "met3", 71: "met4"}
