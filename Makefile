@@ -45,7 +45,7 @@ FINAL_INPUTS := $(BUILD)/route/route.odb flow/final.tcl $(TIMING_INPUTS)
 .PHONY: all floorplan scan_swap pdn place stitch cts grt route final picture views check-floorplan \
 	check-floorplan-selftest clock-report
 
-all: final check-floorplan
+all: final views check-floorplan
 
 views: $(SRAM_LEFS) $(SRAM_LIBS)
 floorplan: $(BUILD)/floorplan/floorplan.odb
@@ -130,6 +130,61 @@ $(BUILD)/final/final.gds: $(BUILD)/final/final.def flow/stream.py $(KIT_LEFS) $(
 	$(PYTHON_EXE) flow/stream.py $< $@.new $(STREAM_TECH) "$(KIT_LEFS) $(SRAM_LEFS)" "$(CELL_GDS) $(SRAM_GDS)" \
 		> $(BUILD)/final/stream.log 2>&1 || { tail -n 20 $(BUILD)/final/stream.log; exit 1; }
 	mv $@.new $@
+
+# hand-off views
+HANDOFF := $(BUILD)/handoff
+VIEW_RUNS := $(BUILD)/view_runs
+VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(DESIGN),.gds .lef .v _func.sdc _shift.sdc) \
+	$(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib $(HANDOFF)/$(DESIGN)_$(corner).spef)
+LEF_VIEW_INPUTS := $(BUILD)/final/final.def flow/lef_view.tcl flow/settings.tcl $(KIT_LEFS) $(SRAM_LEFS)
+TIMING_VIEW_INPUTS := $(BUILD)/final/final.def flow/timing_view.tcl flow/settings.tcl $(FUNC_SDC) /opt/signoff/sdc.tcl \
+	$(KIT_LEFS) $(SRAM_LEFS) $(SRAM_LIBS) \
+	$(foreach model,min nom max,$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(model).calibre)
+
+.PHONY: handoff
+views: $(HANDOFF_VIEWS)
+handoff: views
+
+define view_stamp
+$(VIEW_RUNS)/$(1).sha256: $(2) always
+	@mkdir -p $$(@D)
+	@{ $(LAYPNR) -version && sha256sum $(2); } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call view_stamp,lef,$(LEF_VIEW_INPUTS)))
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_stamp,$(corner),\
+	$(TIMING_VIEW_INPUTS) $(KIT_DIR)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(corner).lib)))
+
+$(HANDOFF)/$(DESIGN).lef: $(VIEW_RUNS)/lef.sha256
+	@rm -f $@
+	@start=$$(date +%s); \
+	$(LAYPNR) -exit flow/lef_view.tcl > $(VIEW_RUNS)/lef.log 2>&1 \
+		|| { tail -n 30 $(VIEW_RUNS)/lef.log; exit 1; }; \
+	echo "lef view: $$(( $$(date +%s) - start )) s" | tee $(VIEW_RUNS)/lef_runtime.txt
+
+# Each corner's parasitics and timing model come from a session of its own.
+$(HANDOFF)/$(DESIGN)_%.lib: $(VIEW_RUNS)/%.sha256
+	@rm -f $@ $(HANDOFF)/$(DESIGN)_$*.spef
+	@start=$$(date +%s); \
+	VIEW_CORNER=$* $(LAYPNR) -exit flow/timing_view.tcl > $(VIEW_RUNS)/$*.log 2>&1 \
+		|| { tail -n 30 $(VIEW_RUNS)/$*.log; exit 1; }; \
+	echo "$* views: $$(( $$(date +%s) - start )) s" | tee $(VIEW_RUNS)/$*_runtime.txt
+
+$(HANDOFF)/$(DESIGN)_%.spef: $(HANDOFF)/$(DESIGN)_%.lib ;
+
+$(HANDOFF)/$(DESIGN).gds: $(BUILD)/final/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/$(DESIGN).v: $(BUILD)/final/final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
 
 # layout picture
 $(BUILD)/place/picture.sha256: $(PICTURE_INPUTS) always

@@ -13,19 +13,26 @@ Views
    :header-rows: 1
 
    * - view
+     - file
      - contents
    * - GDS
+     - ``blstm_enc.gds``
      - the block with the kit cells and the SRAM layouts merged
    * - LEF
-     - outline as a rectilinear shape, pins, met1 to met4 obstructions, met4 supply straps
+     - ``blstm_enc.lef``
+     - the bounding box as the macro size, with the L drawn by obstructions on li1 to met4 because the kit's technology LEF has no overlap layer (the chip can route through the notch but cannot place cells there), pins cut out of the obstructions by the layer spacing, and the met4 supply straps as pins
    * - Liberty
-     - one timing model per corner (ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95), written from the routed block
+     - ``blstm_enc_<corner>.lib``
+     - one timing model per corner (ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95) in functional mode, written from the routed block and that corner's parasitics, with the clock tree in its arcs and no driving cell on the ports
    * - netlist
-     - Verilog of the routed block with scan
+     - ``blstm_enc.v``
+     - Verilog of the routed block with scan, without tap, decap and fill cells
    * - SPEF
-     - parasitics per corner
+     - ``blstm_enc_<corner>.spef``
+     - parasitics per corner, extracted with the kit's maximum, nominal and minimum RC rules for the slow, typical and fast corner
    * - SDC
-     - ``constraints/blstm_enc_func.sdc`` and ``constraints/blstm_enc_shift.sdc``
+     - ``blstm_enc_func.sdc``, ``blstm_enc_shift.sdc``
+     - the constraints of both modes, as in ``constraints/``
 
 The SRAM macros have a typical-only Liberty view. Every figure that rests on
 it, SRAM timing and the SRAM share of power and drop, is an estimate, and the
