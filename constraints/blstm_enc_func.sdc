@@ -70,11 +70,15 @@ set_max_delay 9.62 -ignore_clock_latency -from [get_ports {rst_core_n rst_reg_n}
 # the release is timed from the synchronizers, so the pins have no hold relation
 set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
 
-# scan chains
-# scan_en is 0 here, so no flop takes its scan input, and the chain outputs are read only in shift mode
-set_false_path -from [get_ports scan_in*]
-# same reason for the chain outputs
-set_false_path -to [get_ports scan_out*]
+# scan chains, 0 to 14 on clk_core and 15 on clk_reg
+# the chain ports carry no functional data, and are given the output stream's budget
+for {set chain 0} {$chain < 16} {incr chain} {
+    set clock [expr {$chain < 15 ? $core : $port}]
+    set_input_delay {*}$clock -max 4.8 [get_ports "scan_in\[$chain\]"]
+    set_input_delay {*}$clock -min 0.0 [get_ports "scan_in\[$chain\]"]
+    set_output_delay {*}$clock -max 4.8 [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$clock -min 0.0 [get_ports "scan_out\[$chain\]"]
+}
 
 # slew
 # the SRAM address and mask pins are held to this design limit in place of the kit's 0.04 ns, which no cell meets

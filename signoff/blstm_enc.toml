@@ -26,6 +26,12 @@ lef = "$layout/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef = "$layout/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 4.8]
+output_ns = [0.0, 4.8]
+
 [[timing.macro_pin]]
 name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
 reason = "the kit gives the SRAM address and mask pins a 0.04 ns slew limit, the largest input slew of its tables, which no cell meets; they are held to the 0.75 ns slew limit that the constraints set on the design"
