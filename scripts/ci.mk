@@ -1,7 +1,7 @@
 # continuous integration
 # Each step runs even when an earlier one fails, and the tally closes the log.
 CI_OUT := build/signoff
-CI_STEPS := ci-model ci-function ci-flow ci-early ci-floorplan
+CI_STEPS := ci-model ci-function ci-flow ci-early ci-floorplan ci-netlist
 
 .PHONY: ci $(CI_STEPS)
 
@@ -19,11 +19,15 @@ ci-model:
 	$(MAKE) --no-print-directory -f model/model.mk check-model check-cases
 
 ci-function:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out $(CI_OUT)/ci_function
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci_function
 
-ci-flow: place
+# the flow at full size through detailed routing, held to its gates
+ci-flow: final
+	python3 tools/flow_gate.py $(BUILD)
 
 ci-early: $(BUILD)/place/place.def
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place/place.def --out $(CI_OUT)/ci_early
 
 ci-floorplan: check-floorplan check-floorplan-selftest
+
+ci-netlist: eqcheck-final check-scan check-xprop
