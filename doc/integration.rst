@@ -3,8 +3,9 @@ Integration notes
 
 ``blstm_enc`` is delivered as a hard block for the chip's top level: GDS, LEF,
 a timing model per corner, the netlist, parasitics and the constraints of both
-modes, for the base revision and the ECO revision. ``make`` builds all of them
-from the repository.
+modes. ``make`` builds all of them from the repository into
+``build/blstm_enc/handoff``. They are built for the base revision. The ECO
+revision exists as an RTL patch (``eco/``) and its layout is not built yet.
 
 Views
 -----
@@ -72,7 +73,9 @@ Port budgets
 
 Budgets count from the mean clock arrival at the block's registers, so the
 top's clock tree must bring both clocks to the block's clock pins with the
-insertion delay the timing model states.
+insertion delay the timing model states. The delivered SDC files take that
+arrival from the sign-off command's helper (``at_mean_arrival``), which the
+top must replace with its own clock arrival at the block.
 
 Power
 -----
