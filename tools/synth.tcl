@@ -12,7 +12,8 @@ foreach view [dict get $options -lef] {
 
 # cells
 # scan flops are left to the scan insertion, which swaps them in after the floorplan
-set_dont_use {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf*}
+# and2_0's implant outline leaves an npc.2 notch beside most neighbours, so it is never used
+set_dont_use {sky130_fd_sc_hd__and2_0 sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf*}
 set_tie_cells -high {sky130_fd_sc_hd__conb_1 HI} -low {sky130_fd_sc_hd__conb_1 LO}
 set_thread_count [dict get $options -threads]
 
