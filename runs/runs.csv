@@ -2,3 +2,4 @@ run,commit,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,cell_um2,rec
 synth-1,9c50da1,synthesis,,,,,,1081861,first_synthesis.rst
 place-1,2afa4db,placement,0.51,0.0,,,,,first_placement.rst
 route-7,8feb73f,route,0.385,0.0,0.084,3305,0,,first_route.rst
+signoff-1,8feb73f,signoff,0.385,0.0,0.084,3305,39,1377500,signoff_1.rst
