@@ -141,12 +141,18 @@ foreach entry $macro_clocks {
   set distance [expr {$distance / double($dbu)}]
   puts [format "%s on %s, %.0f um from its nearest register" $pin_name [$net getName] $distance]
 
-  # a far pin gets a buffer at the leaf, which drives the long wire
+  # Every macro clock pin gets a buffer of its own beside it, since a leaf
+  # wire to the macro edge breaks the clock pin slew limit. A far pin gets a
+  # second buffer at the leaf, which drives the long wire.
+  set buffer [insert_buffer -buffer_cell $macro_clock_buffer -load_pins [get_pins $pin_name] \
+    -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
+    -buffer_name macro_clock -net_name macro_clock]
   if {$distance > $macro_clock_reach} {
-    insert_buffer -buffer_cell $macro_clock_buffer -load_pins [get_pins $pin_name] \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name macro_clock
+    insert_buffer -buffer_cell $macro_clock_buffer -load_pins [get_pins [get_full_name $buffer]/A] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name macro_clock -net_name macro_clock
   }
 }
+detailed_placement
 
 # timing repair behind the tree
 # Port budgets follow the mean clock arrival, so the constraints are read

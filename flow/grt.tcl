@@ -17,9 +17,22 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 global_route -allow_congestion -congestion_report_file $stage_dir/overflow.rpt
 
 # repair on the routes
+# scan_en is a constant in both modes, which would keep its tree out of the
+# repair, so its case is lifted in each mode while the repair runs. Cells
+# that the tree builder and hold repair moved since placement leave that
+# tree over its slew limit otherwise.
 read_constraints -global_routing
 global_route -start_incremental
+foreach mode {func shift} {
+  set_mode $mode
+  unset_case_analysis [get_ports $scan_enable_port]
+}
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+foreach {mode value} {func 0 shift 1} {
+  set_mode $mode
+  set_case_analysis $value [get_ports $scan_enable_port]
+}
+set_mode func
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental

@@ -84,7 +84,8 @@ set shift_sdc [expr {[info exists ::env(SHIFT_SDC)] ? $::env(SHIFT_SDC) : "$repo
 # The slow corner is judged with the largest wire capacitance, so the flow
 # estimates with it too.
 set rc_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
-set dont_use_cells {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
+# and2_0 leaves an npc.2 notch beside most neighbours, fillers included
+set dont_use_cells {sky130_fd_sc_hd__and2_0 sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
 set layer_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
 set place_density 0.65
 set read_data_reach 100.0
@@ -97,7 +98,11 @@ set channel_boxes {
 # the strip between the west edge and the macros carries the wires of the
 # west pins, so it holds no more logic than a channel
 set edge_boxes {{0 85 50 501.5} {0 893.5 50 1310} {0 1380 50 1777.5} {0 1873.5 50 2300}}
-set hub_density 48
+# The hub logic takes about a tenth of the hub. At a higher cap the placer
+# fills the rest with reverse lanes, whose weights, operands and results then
+# all pass the inner corner of the notch, so lanes are kept out and the room
+# left stays free for the end-of-utterance revision.
+set hub_density 15
 set hub_boxes {{1476 1796.5 2280 2300} {2016 1380 2280 1796.5}}
 # every wire between the hub and the spine passes the inner corner of the
 # notch, so the cells there are kept sparse
@@ -125,6 +130,8 @@ set clock_trunk_spacing 1200
 set macro_clock_pins {clk0 clk1}
 set macro_clock_reach 80
 set macro_clock_buffer sky130_fd_sc_hd__clkbuf_8
+# slew limit at every clock pin, registers and macros, at the typical corner
+set clock_pin_slew 0.150
 set cts_max_skew 0.15
 set setup_margin 0.05
 set hold_margin 0.1

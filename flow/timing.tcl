@@ -20,10 +20,15 @@ set_dont_use $dont_use_cells
 
 # The constraints measure the clock arrival at read time, so they are read
 # after the parasitics and read again whenever the tree changes.
+# Clock paths are held to the clock pin slew limit at every corner, the slow
+# one included, so that the tree is built and repaired to it there.
 proc read_constraints {estimate} {
-  global func_sdc shift_sdc
+  global func_sdc shift_sdc clock_pin_slew
   estimate_parasitics $estimate
   read_sdc -mode func $func_sdc
   read_sdc -mode shift $shift_sdc
-  set_mode func
+  foreach mode {shift func} {
+    set_mode $mode
+    set_max_transition -clock_path $clock_pin_slew [all_clocks]
+  }
 }

@@ -84,19 +84,41 @@ dict for {net_name port} $clock_nets {
   }
 }
 
+set sink_pins {}
+foreach pin [all_registers -clock_pins] {
+  dict set sink_pins [string map {\\ {}} [get_full_name $pin]] 1
+}
+
 # slew at every pin of the tree
 # The limit is the tighter of the constraints' and the library's, as the
-# timer applies it to each pin.
+# timer applies it to each pin. At the typical corner the clock pins of
+# registers and macros are also held to the clock pin limit.
 set failures 0
 set summary {}
+set sink_summary {}
 foreach scene $scenes {
   with_output_to_variable text \
     [list report_check_types -max_slew -scenes $scene -max_count 10000000 -digits 3]
+  set typical [string match *_tt $scene]
   set worst {}
+  set worst_sink {}
   set pins 0
+  set sinks 0
   foreach line [split $text \n] {
-    if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)} $line _ pin limit slew slack] ||
-        ![dict exists $clock_pins $pin]} {
+    if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)} $line _ pin limit slew slack]} {
+      continue
+    }
+    if {[dict exists $sink_pins $pin]} {
+      incr sinks
+      if {$typical && $slew > $clock_pin_slew} {
+        puts [format "FAIL %-9s %-60s slew %.3f ns over the clock pin limit of %.3f ns" $scene $pin $slew $clock_pin_slew]
+        incr failures
+      }
+      if {$worst_sink eq "" || $slew > [lindex $worst_sink 0]} {
+        set worst_sink [list $slew $pin]
+      }
+    }
+    if {![dict exists $clock_pins $pin]} {
       continue
     }
     incr pins
@@ -108,12 +130,13 @@ foreach scene $scenes {
       set worst [list $slew $limit $pin]
     }
   }
-  if {$pins < [dict size $clock_pins]} {
-    puts "FAIL $scene: slew read at $pins of [dict size $clock_pins] clock network pins"
+  if {$pins < [dict size $clock_pins] || $sinks < [dict size $sink_pins]} {
+    puts "FAIL $scene: slew read at $pins of [dict size $clock_pins] clock network pins, $sinks of [dict size $sink_pins] clock pins"
     incr failures
     continue
   }
   dict set summary $scene [list $pins {*}$worst]
+  dict set sink_summary $scene [list $sinks {*}$worst_sink]
 }
 
 # latency and skew at the clock pins of registers and macros
@@ -167,6 +190,14 @@ puts [format "%-9s %7s %9s %9s  %s" scene pins slew_ns limit_ns "worst slew at"]
 dict for {scene figures} $summary {
   lassign $figures pins slew limit pin
   puts [format "%-9s %7d %9.3f %9.3f  %s" $scene $pins $slew $limit $pin]
+}
+
+puts ""
+puts [format "%-9s %7s %9s %9s  %s" scene pins slew_ns limit_ns "worst clock pin slew at"]
+dict for {scene figures} $sink_summary {
+  lassign $figures pins slew pin
+  set limit [expr {[string match *_tt $scene] ? [format %.3f $clock_pin_slew] : "-"}]
+  puts [format "%-9s %7d %9.3f %9s  %s" $scene $pins $slew $limit $pin]
 }
 
 puts "clock nets: [dict size $clock_nets]"
