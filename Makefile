@@ -226,3 +226,12 @@ include scripts/ci.mk
 include tools/checks.mk
 include formal/model.mk
 include eco/eco.mk
+
+# sign-off from a clean build: the flow, the sign-off command, then the
+# project's own checks
+.PHONY: signoff
+signoff:
+	rm -rf $(BUILD)
+	$(MAKE) all
+	signoff run signoff/$(DESIGN).toml -j 6
+	$(MAKE) eqcheck-final check-scan check-xprop check-floorplan
