@@ -49,6 +49,12 @@ modes = ["func"]
 reason = "both resets are asserted asynchronously and released through a two-flop synchronizer in each domain that they clear"
 
 [[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.q"]
+modes = ["func"]
+reason = "the core reset clears the register port's view of the core at once, through that view's own two-flop synchronizer, so no access starts while the core is in reset"
+
+[[crossing]]
 scheme = "other"
 from = ["rst_core_n", "rst_reg_n"]
 modes = ["shift"]
