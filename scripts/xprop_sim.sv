@@ -6,6 +6,8 @@ module xprop_tb;
   localparam real REG_PERIOD_NS = 40.0;
   localparam real RESET_NS = 160.0;
   localparam int ACK_CYCLES = 16;
+  // the first access after reset waits for the restart that follows it, under 100 core cycles
+  localparam int FIRST_ACK_CYCLES = ACK_CYCLES + 28;
   localparam int IDLE_READS = 16;
   localparam int READY_CYCLES = 400;
   localparam int TRAFFIC_CYCLES = 300;
@@ -126,16 +128,21 @@ module xprop_tb;
   endtask
 
   // register port
+  bit first_access = 1'b1;
+
   task automatic reg_access(input bit write, input logic [12:0] address, input logic [31:0] data,
                             output logic [31:0] read_data);
     bit acked;
+    int limit;
+    limit = first_access ? FIRST_ACK_CYCLES : ACK_CYCLES;
+    first_access = 1'b0;
     reg_req = 1'b1;
     reg_we = write;
     reg_addr = address;
     reg_wdata = write ? data : '0;
     acked = 1'b0;
     read_data = 'x;
-    for (int cycle = 0; cycle <= ACK_CYCLES && !acked; cycle++) begin
+    for (int cycle = 0; cycle <= limit && !acked; cycle++) begin
       after_reg_edges(1);
       if (reg_sample.reg_ack === 1'b1) begin
         acked = 1'b1;
