@@ -18,6 +18,11 @@ sdc = ["constraints/blstm_enc_func.sdc"]
 name = "shift"
 sdc = ["constraints/blstm_enc_shift.sdc"]
 
+[power]
+workload = "test=workload +load_period_ns=40 +reg_period_ns=40"
+from_ns = "steady_from_ns"
+to_ns = "steady_to_ns"
+
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "$layout/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"

@@ -1062,6 +1062,9 @@ module blstm_enc_tb;
     end
     figure = real'(pass_cycle[pass_total - 1] - pass_cycle[0]) / (24.0 * real'(pass_total - 1));
     $display("FIGURE frame_cycles %0.1f", figure);
+    // steady traffic, both directions busy, for the power window
+    $display("FIGURE steady_from_ns %0.1f", real'(pass_cycle[0]) * core_period_ns);
+    $display("FIGURE steady_to_ns %0.1f", real'(pass_cycle[pass_total - 1]) * core_period_ns);
     if (figure > FRAME_CYCLES_GOAL) fail($sformatf("frame_cycles %0.1f is over %0.0f", figure, FRAME_CYCLES_GOAL));
   endtask
 
