@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Holds the routed flow to its gates: no router DRC violation, no unrouted net,
-# no negative setup or hold slack, unless signoff/pending lists the item.
+# no negative setup or hold slack, unless signoff/pending lists the item under
+# the project's own key (flow_drc, flow_setup, flow_hold).
 import pathlib
 import re
 import sys
@@ -24,7 +25,7 @@ if not counts:
 else:
     violations = int(counts[-1])
     print(f"router DRC violations: {violations}")
-    if violations and not listed(r"blstm_enc:routing\b"):
+    if violations and not listed(r"flow_drc\s"):
         failures.append(f"{violations} router DRC violations")
 for report in ("drc.rpt", "drc_filled.rpt"):
     path = build / "route" / report
@@ -49,9 +50,9 @@ if set(tns) != {"max", "min"}:
     failures.append(f"no setup and hold TNS in {final_log}")
 else:
     print(f"setup TNS {tns['max']} ns, hold TNS {tns['min']} ns")
-    if float(tns["max"]) < 0 and not listed(r"blstm_enc:slack:setup"):
+    if float(tns["max"]) < 0 and not listed(r"flow_setup\s"):
         failures.append(f"setup TNS {tns['max']} ns")
-    if float(tns["min"]) < 0 and not listed(r"blstm_enc:slack:(hold|output_hold)"):
+    if float(tns["min"]) < 0 and not listed(r"flow_hold\s"):
         failures.append(f"hold TNS {tns['min']} ns")
 
 for failure in failures:
