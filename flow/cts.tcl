@@ -105,6 +105,31 @@ proc leaf_drivers {net} {
   return $leaves
 }
 
+# The net one buffer or two inverters above a leaf carries the leaf's own
+# clock sense. The macro buffers hang there beside the leaf buffer, since a
+# leaf buffer of the smallest size cannot drive one more buffer and its wire.
+proc feed_net {net} {
+  set inversions 0
+  while {1} {
+    set driver {}
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq "" || [$driver findITerm A] eq "NULL" || [$driver findITerm CLK] ne "NULL"} {
+      return {}
+    }
+    if {[$driver findITerm Y] ne "NULL"} {
+      incr inversions
+    }
+    set net [[$driver findITerm A] getNet]
+    if {$inversions % 2 == 0} {
+      return $net
+    }
+  }
+}
+
 set leaves {}
 foreach entry $macro_clocks {
   lassign $entry pin net_name
@@ -137,6 +162,10 @@ foreach entry $macro_clocks {
     error "no leaf of $net_name for $pin_name"
   }
   lassign $best distance net x y
+  set feed [feed_net $net]
+  if {$feed ne ""} {
+    set net $feed
+  }
   $pin connect $net
   set distance [expr {$distance / double($dbu)}]
   puts [format "%s on %s, %.0f um from its nearest register" $pin_name [$net getName] $distance]

@@ -8,8 +8,10 @@ source [file join [file dirname [info script]] timing.tcl]
 set ::clock_tree_built 1
 
 # extracted timing
+# The timer sees the extracted wires only once they are read back.
 extract_parasitics -ext_model_file $rc_rules
 write_spef $stage_dir/final.spef
+read_spef $stage_dir/final.spef
 read_sdc -mode func $func_sdc
 read_sdc -mode shift $shift_sdc
 set_mode func

@@ -21,19 +21,33 @@ global_route -allow_congestion -congestion_report_file $stage_dir/overflow.rpt
 # repair, so its case is lifted in each mode while the repair runs. Cells
 # that the tree builder and hold repair moved since placement leave that
 # tree over its slew limit otherwise.
+proc repair_electrical {} {
+  global scan_enable_port repair_slew_margin repair_cap_margin
+  foreach mode {func shift} {
+    set_mode $mode
+    unset_case_analysis [get_ports $scan_enable_port]
+  }
+  repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+  foreach {mode value} {func 0 shift 1} {
+    set_mode $mode
+    set_case_analysis $value [get_ports $scan_enable_port]
+  }
+  set_mode func
+}
+
 read_constraints -global_routing
 global_route -start_incremental
-foreach mode {func shift} {
-  set_mode $mode
-  unset_case_analysis [get_ports $scan_enable_port]
-}
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
-foreach {mode value} {func 0 shift 1} {
-  set_mode $mode
-  set_case_analysis $value [get_ports $scan_enable_port]
-}
-set_mode func
+repair_electrical
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+
+# The nets that the repair makes are routed only at the end of its round,
+# some of them around congestion, so their drivers are checked again on
+# those routes.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_electrical
 detailed_placement
 global_route -end_incremental
 

@@ -145,6 +145,9 @@ foreach box $hub_boxes {
 foreach box $corner_boxes {
   lappend density_caps [create_blockage -region $box -max_density $corner_density]
 }
+foreach box $junction_boxes {
+  lappend density_caps [create_blockage -region $box]
+}
 
 # global placement
 global_placement -timing_driven -density $place_density

@@ -108,7 +108,14 @@ set hub_boxes {{1476 1796.5 2280 2300} {2016 1380 2280 1796.5}}
 # notch, so the cells there are kept sparse
 set corner_density 30
 set corner_boxes {{2180 1250 2519 1380} {2180 1380 2280 1480}}
-set repair_slew_margin 20
+# The top channel below the gap between the rings and above the gap between
+# reverse banks 1 and 2 is where the routes from the northwest channel and
+# from the west part of the top channel meet those down to the lane band, so
+# it holds no cells.
+set junction_boxes {{1273 1310 1536 1380}}
+# Repeated nets gained up to 25% of slew between the global routes and the
+# extracted layout.
+set repair_slew_margin 30
 set repair_cap_margin 20
 
 # scan stitching
@@ -154,11 +161,12 @@ set congestion_regions {
 # carry mostly through wires. The placement keeps its own, larger share on
 # met1 and met2, which spreads the cells a little more.
 set route_layer_adjustments {met1 0.3 met2 0.25 met3 0.1 met4 0.1}
-# The lane band, the channel mouths at the hub and the gaps beside the
-# reverse banks keep some global overflow, a tenth of a percent of the
-# capacity, which the detailed router was seen to clear in a few passes.
-# More than this stops the flow ahead of detailed routing.
-set route_overflow_limit 10000
+# Detailed routing should start from global routes without overflow. The
+# layout still keeps up to 1,500 tracks of it at the northwest channel mouth
+# and in the lane band, which the detailed router clears in about a minute,
+# while 9,000 left 1,700 violations after ten minutes. More than this limit
+# stops the flow ahead of detailed routing.
+set route_overflow_limit 2000
 set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_margin 30
 

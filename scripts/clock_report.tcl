@@ -196,7 +196,10 @@ puts ""
 puts [format "%-9s %7s %9s %9s  %s" scene pins slew_ns limit_ns "worst clock pin slew at"]
 dict for {scene figures} $sink_summary {
   lassign $figures pins slew pin
-  set limit [expr {[string match *_tt $scene] ? [format %.3f $clock_pin_slew] : "-"}]
+  set limit -
+  if {[string match *_tt $scene]} {
+    set limit [format %.3f $clock_pin_slew]
+  }
   puts [format "%-9s %7d %9.3f %9s  %s" $scene $pins $slew $limit $pin]
 }
 
