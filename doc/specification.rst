@@ -409,12 +409,18 @@ to the output buffers and back down the spine to the south pins.
      - east-facing edge of the notch, x 2280, y 1460 to 2220
    * - ``m_axis_*``
      - south edge under the spine, x 2229 to 2509
-   * - ``reg_*``, ``clk_reg``, ``rst_reg_n``
-     - west edge, y 980 to 1820
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``, ``clk_reg``, ``rst_reg_n``
+     - west edge, y 1314 to 1376, at the top channel's mouth
+   * - ``reg_rdata``, ``reg_ack``
+     - west edge, y 1802 to 1868, at the northwest channel's mouth
    * - ``clk_core``, ``rst_core_n``
      - west edge, y 690 to 705, level with the lane band
    * - ``scan_*``
-     - west edge, y 120 to 560
+     - west edge, y 520 to 680, at the lane band's mouth
+
+The west pins sit at the channel mouths, since pins beside the macros put
+their wires into the 45 um strip between the west edge and the macros, which
+then carried half of the block's global route overflow.
 
 Utilization is standard-cell area, with scan flops and clock gates and
 without taps, over the rows open to placement. At the first synthesis
