@@ -194,17 +194,7 @@ detailed_placement
 check_placement
 
 estimate_parasitics -placement
-foreach scene {func_ss func_ff shift_ss shift_ff} {
-  puts "$scene:"
-  report_checks -path_delay max -scenes $scene -format end -group_path_count 1
-  report_checks -path_delay min -scenes $scene -format end -group_path_count 1
-}
-report_tns
-report_tns -min
+report_stage_timing $stage_dir 1
 report_clock_skew
-report_checks -path_delay max -group_path_count 1 -fields {slew capacitance fanout} \
-  -digits 3 > $stage_dir/setup_paths.rpt
-report_checks -path_delay min -group_path_count 1 -fields {slew capacitance fanout} \
-  -digits 3 > $stage_dir/hold_paths.rpt
 
 write_db $stage_dir/cts.odb

@@ -15,17 +15,7 @@ read_spef $stage_dir/final.spef
 read_sdc -mode func $func_sdc
 read_sdc -mode shift $shift_sdc
 set_mode func
-foreach scene {func_ss func_ff shift_ss shift_ff} {
-  puts "$scene:"
-  report_checks -path_delay max -scenes $scene -format end -group_path_count 1
-  report_checks -path_delay min -scenes $scene -format end -group_path_count 1
-}
-report_tns
-report_tns -min
-report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} \
-  -digits 3 > $stage_dir/setup_paths.rpt
-report_checks -path_delay min -group_path_count 5 -fields {slew capacitance fanout} \
-  -digits 3 > $stage_dir/hold_paths.rpt
+report_stage_timing $stage_dir 5
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/electrical.rpt
 report_design_area
 

@@ -58,17 +58,7 @@ check_antennas -report_file $stage_dir/antennas.rpt
 check_placement
 
 # routed timing
-foreach scene {func_ss func_ff shift_ss shift_ff} {
-  puts "$scene:"
-  report_checks -path_delay max -scenes $scene -format end -group_path_count 1
-  report_checks -path_delay min -scenes $scene -format end -group_path_count 1
-}
-report_tns
-report_tns -min
-report_checks -path_delay max -group_path_count 1 -fields {slew capacitance fanout} \
-  -digits 3 > $stage_dir/setup_paths.rpt
-report_checks -path_delay min -group_path_count 1 -fields {slew capacitance fanout} \
-  -digits 3 > $stage_dir/hold_paths.rpt
+report_stage_timing $stage_dir 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/electrical.rpt
 
 write_db $stage_dir/grt.odb

@@ -32,3 +32,18 @@ proc read_constraints {estimate} {
     set_max_transition -clock_path $clock_pin_slew [all_clocks]
   }
 }
+
+# worst paths of each scene, total slack, and the worst paths of a stage to files
+proc report_stage_timing {stage_dir path_count} {
+  foreach scene {func_ss func_ff shift_ss shift_ff} {
+    puts "$scene:"
+    report_checks -path_delay max -scenes $scene -format end -group_path_count 1
+    report_checks -path_delay min -scenes $scene -format end -group_path_count 1
+  }
+  report_tns
+  report_tns -min
+  report_checks -path_delay max -group_path_count $path_count -fields {slew capacitance fanout} \
+    -digits 3 > $stage_dir/setup_paths.rpt
+  report_checks -path_delay min -group_path_count $path_count -fields {slew capacitance fanout} \
+    -digits 3 > $stage_dir/hold_paths.rpt
+}
