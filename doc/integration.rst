@@ -81,10 +81,12 @@ Power
 -----
 
 The block's grid ends on met4 straps (1.6 um wide, 54.4 um pitch, vertical).
-The chip's met5 straps must cross them and drop vias at every crossing. The
-block's static drop was judged with feed points at those crossings, and the
-chip's own drop adds to it, so the top's budget must leave room for the
-block's share. Nothing of the block is on met5, and met5 may pass over the
+The chip's met5 straps are assumed horizontal, 3.1 um wide, every 180 um from
+y = 90 um in block coordinates, with vias at every crossing. The block's
+supply pins are exactly those crossings, so the chip grid must keep that pitch
+and offset over the block. The block's static drop was judged with its feed
+points there, and the chip's own drop adds to it, so the top's budget must
+leave room for the block's share. Nothing of the block is on met5, and met5 may pass over the
 whole block.
 
 Scan

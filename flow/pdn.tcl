@@ -171,7 +171,13 @@ foreach feed $feeds {
 }
 puts "macro supply feeds: [llength $feeds], dropped to the rails at $drops points"
 
-# supply pins on the straps, where the chip grid lands
+# supply pins where the chip's met5 straps cross the met4 straps
+# The pins stand only at the crossings, so that the static drop is judged with
+# the chip grid's feed points rather than with every strap held at the supply.
+set chip_rows {}
+for {set y $chip_strap_offset} {$y < [$core yMax] / double($dbu)} {set y [expr {$y + $chip_strap_pitch}]} {
+  lappend chip_rows $y
+}
 foreach net_name [list $power_net $ground_net] {
   set net [$block findNet $net_name]
   set bterm [odb::dbBTerm_create $net $net_name]
@@ -180,13 +186,23 @@ foreach net_name [list $power_net $ground_net] {
   $bterm setSpecial
   set bpin [odb::dbBPin_create $bterm]
   $bpin setPlacementStatus FIRM
+  set crossings 0
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
-      if {![$box isVia] && [$box getTechLayer] eq $met4} {
-        odb::dbBox_create $bpin $met4 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      if {[$box isVia] || [$box getTechLayer] ne $met4} {
+        continue
+      }
+      foreach y $chip_rows {
+        set y1 [expr {round(($y - $chip_strap_width / 2.0) * $dbu)}]
+        set y2 [expr {round(($y + $chip_strap_width / 2.0) * $dbu)}]
+        if {$y1 >= [$box yMin] && $y2 <= [$box yMax]} {
+          odb::dbBox_create $bpin $met4 [$box xMin] $y1 [$box xMax] $y2
+          incr crossings
+        }
       }
     }
   }
+  puts "$net_name: pins at $crossings met5 crossings"
 }
 
 check_power_grid -net $power_net

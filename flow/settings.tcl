@@ -74,6 +74,10 @@ set strap_pitch 54.4
 set strap_offset 27.2
 set sram_feed_reach 30
 set sram_feed_clearance 1.0
+# chip grid assumed above the block: horizontal met5 straps
+set chip_strap_pitch 180.0
+set chip_strap_offset 90.0
+set chip_strap_width 3.1
 
 # scan swap
 set scan_enable_port scan_en
