@@ -97,9 +97,9 @@ $(eval $(call stage,grt,$(GRT_INPUTS)))
 $(eval $(call stage,route,$(ROUTE_INPUTS)))
 $(eval $(call stage,final,$(FINAL_INPUTS)))
 
-$(BUILD)/place/place.def: $(BUILD)/place/place.odb
-$(BUILD)/stitch/chains.txt $(BUILD)/stitch/stitch.v: $(BUILD)/stitch/stitch.odb
-$(BUILD)/final/final.def $(BUILD)/final/final.spef $(BUILD)/final/final.v: $(BUILD)/final/final.odb
+$(BUILD)/place/place.def: $(BUILD)/place/place.odb ;
+$(BUILD)/stitch/chains.txt $(BUILD)/stitch/stitch.v: $(BUILD)/stitch/stitch.odb ;
+$(BUILD)/final/final.def $(BUILD)/final/final.spef $(BUILD)/final/final.v: $(BUILD)/final/final.odb ;
 
 # congestion by macro channel
 # Detailed routing starts only from global routes within the overflow limit.
