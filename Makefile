@@ -65,10 +65,13 @@ $(VIEWS)/%.lef: $(KIT_DIR)/sky130_sram_macros/lef/%.lef flow/sram_view.tcl
 	@mkdir -p $(@D)
 	tclsh flow/sram_view.tcl $< $@
 
-# the 0.04 ns slew limit on address and mask pins goes, as no cell meets it
+# The 0.04 ns slew limit on address and mask pins, which no cell meets, becomes
+# 0.5 ns. Their nets run beside the macros through the narrow strips, where
+# the extracted slew came out up to 0.34 ns above the flow's estimate, so the
+# flow repairs them well inside the 0.75 ns of the constraints.
 $(VIEWS)/%.lib: $(KIT_DIR)/sky130_sram_macros/lib/%.lib
 	@mkdir -p $(@D)
-	sed '/max_transition *: *0\.04 *;/d' $< > $@
+	sed 's/\(max_transition *: *\)0\.04 *;/\10.5;/' $< > $@
 
 # layout stages
 # A stage runs again only when the content of one of its inputs changes, as

@@ -13,6 +13,11 @@ read_constraints -global_routing
 # metal, so that no cell is added once the rows are filled.
 detailed_route -output_drc $stage_dir/drc.rpt -bridge_antennas -verbose 1
 
+# The sign-off check found a net 5% over its ratio that this check passed, so
+# the routed nets are bridged again to a margin below the rule.
+repair_antennas $antenna_diode -jumper_only -ratio_margin $route_antenna_margin
+detailed_route -output_drc $stage_dir/drc.rpt -verbose 1
+
 # decap and fill
 # The rows are filled after routing, with decap cells wherever they fit and
 # plain fill in the narrow gaps. The router then checks the result again,

@@ -176,5 +176,6 @@ set antenna_margin 30
 
 # detailed routing and fill
 set route_threads 8
+set route_antenna_margin 10
 set decap_cells {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3}
 set fill_cells {sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
