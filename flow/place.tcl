@@ -150,7 +150,7 @@ foreach box $junction_boxes {
 }
 
 # global placement
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -density $place_density -random_seed $place_seed
 foreach cap $density_caps {
   odb::dbBlockage_destroy $cap
 }

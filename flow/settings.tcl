@@ -29,7 +29,7 @@ set track_layers {li1 met1 met2 met3 met4}
 
 # floorplan
 set site unithd
-set die_outline {0 0  3420 0  3420 1380  2280 1380  2280 2300  0 2300}
+set die_outline {0 0  3420 0  3420 1400  2280 1400  2280 2350  0 2350}
 set core_margin 5
 set macro_halo 15
 set macro_spacing 60
@@ -44,11 +44,11 @@ set macro_places {
   {{u_rev\W+u_bank\D*1\D}  793    893.5  R0}
   {{u_rev\W+u_bank\D*2\D}  1536   893.5  R0}
   {{u_rev\W+u_bank\D*3\D}  2519   893.5  R0}
-  {{(^|\W)u_param\W}       50     1380   MX}
-  {{(^|\W)u_ring_mic\W}    590    1380   MX}
-  {{(^|\W)u_ring_pen\W}    1333   1380   MX}
-  {{(^|\W)u_obuf_pen\W}    50     1873.5 R0}
-  {{(^|\W)u_obuf_mic\W}    793    1873.5 R0}
+  {{(^|\W)u_param\W}       50     1400   MX}
+  {{(^|\W)u_ring_mic\W}    590    1400   MX}
+  {{(^|\W)u_ring_pen\W}    1333   1400   MX}
+  {{(^|\W)u_obuf_pen\W}    50     1923.5 R0}
+  {{(^|\W)u_obuf_mic\W}    793    1923.5 R0}
 }
 
 # pin groups: port pattern, edge as x1 y1 x2 y2 on the outline, layer
@@ -57,9 +57,9 @@ set macro_places {
 set pin_groups {
   {{scan_*}                    {0 520 0 680}        met3}
   {{clk_core rst_core_n}       {0 690 0 705}        met3}
-  {{clk_reg rst_reg_n reg_req reg_we reg_addr* reg_wdata*} {0 1314 0 1376} met3}
-  {{reg_rdata* reg_ack}        {0 1802 0 1868}      met3}
-  {{s_axis_*}                  {2280 1460 2280 2220} met3}
+  {{clk_reg rst_reg_n reg_req reg_we reg_addr* reg_wdata*} {0 1322 0 1388} met3}
+  {{reg_rdata* reg_ack}        {0 1822 0 1918}      met3}
+  {{s_axis_*}                  {2280 1480 2280 2270} met3}
   {{m_axis_*}                  {2229 0 2509 0}      met2}
 }
 set pin_length 2.0
@@ -92,31 +92,32 @@ set rc_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.m
 set dont_use_cells {sky130_fd_sc_hd__and2_0 sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
 set layer_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
 set place_density 0.65
+set place_seed 1
 set read_data_reach 100.0
 set channel_density 30
 set channel_boxes {
   {0 0 2219 85} {2519 0 3202 85}
-  {0 1310 2219 1380} {2519 1310 3202 1380}
-  {0 1796.5 1476 1873.5}
+  {0 1310 2219 1400} {2519 1310 3202 1400}
+  {0 1816.5 1476 1923.5}
 }
 # the strip between the west edge and the macros carries the wires of the
 # west pins, so it holds no more logic than a channel
-set edge_boxes {{0 85 50 501.5} {0 893.5 50 1310} {0 1380 50 1777.5} {0 1873.5 50 2300}}
+set edge_boxes {{0 85 50 501.5} {0 893.5 50 1310} {0 1400 50 1797.5} {0 1923.5 50 2350}}
 # The hub logic takes about a tenth of the hub. At a higher cap the placer
 # fills the rest with reverse lanes, whose weights, operands and results then
 # all pass the inner corner of the notch, so lanes are kept out and the room
 # left stays free for the end-of-utterance revision.
 set hub_density 15
-set hub_boxes {{1476 1796.5 2280 2300} {2016 1380 2280 1796.5}}
+set hub_boxes {{1476 1816.5 2280 2350} {2016 1400 2280 1816.5}}
 # every wire between the hub and the spine passes the inner corner of the
 # notch, so the cells there are kept sparse
 set corner_density 30
-set corner_boxes {{2180 1250 2519 1380} {2180 1380 2280 1480}}
+set corner_boxes {{2180 1250 2519 1400} {2180 1400 2280 1500}}
 # The top channel below the gap between the rings and above the gap between
 # reverse banks 1 and 2 is where the routes from the northwest channel and
 # from the west part of the top channel meet those down to the lane band, so
 # it holds no cells.
-set junction_boxes {{1273 1310 1536 1380}}
+set junction_boxes {{1273 1310 1536 1400}}
 # Repeated nets gained up to 25% of slew between the global routes and the
 # extracted layout.
 set repair_slew_margin 30
@@ -152,11 +153,11 @@ set hold_margin 0.1
 set congestion_regions {
   bottom_channel    {{0 0 2219 85} {2519 0 3202 85}}
   lane_band         {{0 501.5 2219 893.5} {2519 501.5 3202 893.5}}
-  top_channel       {{0 1310 2219 1380} {2519 1310 3202 1380}}
-  spine             {{2219 0 2519 1380}}
-  east_region       {{3202 0 3420 1380}}
-  northwest_channel {{0 1796.5 1476 1873.5}}
-  hub               {{1476 1796.5 2280 2300} {2016 1380 2280 1796.5}}
+  top_channel       {{0 1310 2219 1400} {2519 1310 3202 1400}}
+  spine             {{2219 0 2519 1400}}
+  east_region       {{3202 0 3420 1400}}
+  northwest_channel {{0 1816.5 1476 1923.5}}
+  hub               {{1476 1816.5 2280 2350} {2016 1400 2280 1816.5}}
 }
 
 # global routing
@@ -166,11 +167,11 @@ set congestion_regions {
 # met1 and met2, which spreads the cells a little more.
 set route_layer_adjustments {met1 0.3 met2 0.25 met3 0.1 met4 0.1}
 # Detailed routing should start from global routes without overflow. The
-# layout still keeps up to 1,500 tracks of it at the northwest channel mouth
-# and in the lane band, which the detailed router clears in about a minute,
-# while 9,000 left 1,700 violations after ten minutes. More than this limit
-# stops the flow ahead of detailed routing.
-set route_overflow_limit 2000
+# layout still keeps about 2,000 tracks of it in the lane band, at the west
+# edge and in the gaps between banks, which the detailed router clears in
+# about a minute, while 9,000 left 1,700 violations after ten minutes. More
+# than this limit stops the flow ahead of detailed routing.
+set route_overflow_limit 3000
 set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_margin 30
 

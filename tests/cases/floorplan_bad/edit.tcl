@@ -68,7 +68,7 @@ odb::dbSBox_create $swire [$tech findLayer met5] [expr {100 * $dbu}] [expr {10 *
 # hub filled past its limit
 set hub_x [expr {1700 * $dbu}]
 set hub_y [expr {2000 * $dbu}]
-set hub_area [expr {804.0 * 503.5 * $dbu * $dbu}]
+set hub_area [expr {804.0 * 533.5 * $dbu * $dbu}]
 set moved 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
