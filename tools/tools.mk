@@ -4,6 +4,9 @@ POPPY ?= poppy
 EQCHECK ?= eqcheck
 OPENROAD ?= openroad
 
+# the tool that runs the layout stages and their checks outside tools/
+PNR ?= $(LAYPNR)
+
 KIT_DIR ?= $(PDK_ROOT)/sky130A/libs.ref
 SYNTH_DIR ?= build/blstm_enc/synth
 SYNTH_NETLIST ?= $(SYNTH_DIR)/synth.v
