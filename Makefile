@@ -27,7 +27,7 @@ FUNC_SDC := constraints/$(DESIGN)_func.sdc
 SHIFT_SDC := constraints/$(DESIGN)_shift.sdc
 
 FLOORPLAN_INPUTS := $(SYNTH_NETLIST) flow/floorplan.tcl flow/settings.tcl $(KIT_LEFS) $(SRAM_LEFS)
-SCAN_SWAP_INPUTS := $(BUILD)/floorplan/floorplan.odb flow/scan_swap.tcl flow/settings.tcl
+SCAN_SWAP_INPUTS := $(BUILD)/floorplan/floorplan.odb flow/scan_swap.tcl flow/settings.tcl flow/scan_twins.tcl
 PDN_INPUTS := $(BUILD)/scan_swap/scan_swap.odb flow/pdn.tcl flow/settings.tcl
 PLACE_INPUTS := $(BUILD)/pdn/pdn.odb flow/place.tcl flow/settings.tcl $(FUNC_SDC) /opt/signoff/sdc.tcl \
 	$(SLOW_LIB) $(SRAM_LIBS)
@@ -79,13 +79,13 @@ $(VIEWS)/%.lib: $(KIT_DIR)/sky130_sram_macros/lib/%.lib
 define stage
 $(BUILD)/$(1)/inputs.sha256: $(2) always
 	@mkdir -p $$(@D)
-	@{ $(LAYPNR) -version && sha256sum $(2); } > $$@.new
+	@{ $(PNR) -version && sha256sum $(2); } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(BUILD)/$(1)/$(1).odb: $(BUILD)/$(1)/inputs.sha256
 	@rm -f $$@
 	@start=$$$$(date +%s); \
-	$(LAYPNR) -exit flow/$(1).tcl > $(BUILD)/$(1)/$(1).log 2>&1 \
+	$(PNR) -exit flow/$(1).tcl > $(BUILD)/$(1)/$(1).log 2>&1 \
 		|| { tail -n 30 $(BUILD)/$(1)/$(1).log; exit 1; }; \
 	echo "$(1): $$$$(( $$$$(date +%s) - start )) s" | tee $(BUILD)/$(1)/runtime.txt
 endef
@@ -107,24 +107,24 @@ $(BUILD)/final/final.def $(BUILD)/final/final.spef $(BUILD)/final/final.v: $(BUI
 # congestion by macro channel
 # Detailed routing starts only from global routes within the overflow limit.
 $(BUILD)/grt/congestion.txt: $(BUILD)/grt/grt.odb scripts/congestion_report.tcl flow/settings.tcl
-	CHECK_DESIGN=$< CHECK_GATE=1 $(LAYPNR) -exit scripts/congestion_report.tcl > $@.new 2>&1; \
+	CHECK_DESIGN=$< CHECK_GATE=1 $(PNR) -exit scripts/congestion_report.tcl > $@.new 2>&1; \
 	status=$$?; cat $@.new; mv $@.new $@; \
 	if [ $$status -ne 0 ]; then mv $@ $(@D)/congestion_failed.txt; exit 1; fi
 
 $(BUILD)/route/congestion.txt: $(BUILD)/route/route.odb scripts/congestion_report.tcl flow/settings.tcl
-	CHECK_DESIGN=$< $(LAYPNR) -exit scripts/congestion_report.tcl > $@.new 2>&1 \
+	CHECK_DESIGN=$< $(PNR) -exit scripts/congestion_report.tcl > $@.new 2>&1 \
 		|| { cat $@.new; exit 1; }
 	mv $@.new $@
 
 # clock tree at every corner and mode
 $(BUILD)/cts/clock_report.txt: $(BUILD)/cts/cts.odb scripts/clock_report.tcl $(TIMING_INPUTS) $(TYPICAL_LIB)
-	CHECK_DESIGN=$< $(LAYPNR) -exit scripts/clock_report.tcl > $@.new 2>&1 \
+	CHECK_DESIGN=$< $(PNR) -exit scripts/clock_report.tcl > $@.new 2>&1 \
 		|| { tail -n 30 $@.new; exit 1; }
 	mv $@.new $@
 
 $(BUILD)/final/clock_report.txt: $(BUILD)/final/final.odb $(BUILD)/final/final.spef scripts/clock_report.tcl \
 		$(TIMING_INPUTS) $(TYPICAL_LIB)
-	CHECK_DESIGN=$< CHECK_PARASITICS=$(BUILD)/final/final.spef $(LAYPNR) -exit scripts/clock_report.tcl > $@.new 2>&1 \
+	CHECK_DESIGN=$< CHECK_PARASITICS=$(BUILD)/final/final.spef $(PNR) -exit scripts/clock_report.tcl > $@.new 2>&1 \
 		|| { tail -n 30 $@.new; exit 1; }
 	mv $@.new $@
 
@@ -152,7 +152,7 @@ handoff: views
 define view_stamp
 $(VIEW_RUNS)/$(1).sha256: $(2) always
 	@mkdir -p $$(@D)
-	@{ $(LAYPNR) -version && sha256sum $(2); } > $$@.new
+	@{ $(PNR) -version && sha256sum $(2); } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
@@ -163,7 +163,7 @@ $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_stamp,$(corner),\
 $(HANDOFF)/$(DESIGN).lef: $(VIEW_RUNS)/lef.sha256
 	@rm -f $@
 	@start=$$(date +%s); \
-	$(LAYPNR) -exit flow/lef_view.tcl > $(VIEW_RUNS)/lef.log 2>&1 \
+	$(PNR) -exit flow/lef_view.tcl > $(VIEW_RUNS)/lef.log 2>&1 \
 		|| { tail -n 30 $(VIEW_RUNS)/lef.log; exit 1; }; \
 	echo "lef view: $$(( $$(date +%s) - start )) s" | tee $(VIEW_RUNS)/lef_runtime.txt
 
@@ -171,7 +171,7 @@ $(HANDOFF)/$(DESIGN).lef: $(VIEW_RUNS)/lef.sha256
 $(HANDOFF)/$(DESIGN)_%.lib: $(VIEW_RUNS)/%.sha256
 	@rm -f $@ $(HANDOFF)/$(DESIGN)_$*.spef
 	@start=$$(date +%s); \
-	VIEW_CORNER=$* $(LAYPNR) -exit flow/timing_view.tcl > $(VIEW_RUNS)/$*.log 2>&1 \
+	VIEW_CORNER=$* $(PNR) -exit flow/timing_view.tcl > $(VIEW_RUNS)/$*.log 2>&1 \
 		|| { tail -n 30 $(VIEW_RUNS)/$*.log; exit 1; }; \
 	echo "$* views: $$(( $$(date +%s) - start )) s" | tee $(VIEW_RUNS)/$*_runtime.txt
 
@@ -206,17 +206,17 @@ $(BUILD)/final/layout.png: $(BUILD)/final/final.def flow/image.tcl flow/settings
 
 # floorplan check
 check-floorplan: $(BUILD)/place/place.odb
-	CHECK_DESIGN=$< $(LAYPNR) -exit scripts/floorplan_check.tcl 2>&1 | tee $(BUILD)/place/floorplan_check.txt; \
+	CHECK_DESIGN=$< $(PNR) -exit scripts/floorplan_check.tcl 2>&1 | tee $(BUILD)/place/floorplan_check.txt; \
 	exit $${PIPESTATUS[0]}
 
 # The check must fail on a placed design with known faults, one of each kind.
 SELFTEST := $(BUILD)/floorplan_selftest
 check-floorplan-selftest: $(BUILD)/place/place.odb
 	@mkdir -p $(SELFTEST)
-	CHECK_DESIGN=$< SELFTEST_DIR=$(SELFTEST) $(LAYPNR) -exit tests/cases/floorplan_bad/edit.tcl > $(SELFTEST)/edit.log 2>&1 \
+	CHECK_DESIGN=$< SELFTEST_DIR=$(SELFTEST) $(PNR) -exit tests/cases/floorplan_bad/edit.tcl > $(SELFTEST)/edit.log 2>&1 \
 		|| { tail -n 20 $(SELFTEST)/edit.log; exit 1; }
 	@FLOW_SETTINGS=tests/cases/floorplan_bad/settings.tcl CHECK_DESIGN=$(SELFTEST)/bad.odb \
-		$(LAYPNR) -exit scripts/floorplan_check.tcl > $(SELFTEST)/check.txt 2>&1; \
+		$(PNR) -exit scripts/floorplan_check.tcl > $(SELFTEST)/check.txt 2>&1; \
 	status=$$?; grep '^FAIL\|^floorplan check' $(SELFTEST)/check.txt; \
 	if [ $$status -ne 1 ]; then echo "selftest: the check ended with $$status, not 1"; exit 1; fi; \
 	missing=0; \
@@ -226,9 +226,9 @@ check-floorplan-selftest: $(BUILD)/place/place.odb
 	[ $$missing -eq 0 ] && echo "selftest: the check failed on every planted fault"
 
 include scripts/ci.mk
+include eco/eco.mk
 include tools/checks.mk
 include formal/model.mk
-include eco/eco.mk
 
 # sign-off from a clean build: the flow, the sign-off command, then the
 # project's own checks
