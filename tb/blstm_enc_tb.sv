@@ -98,6 +98,7 @@ module blstm_enc_tb;
   string traffic_reset_kind = "";
   int tuser_flip_frame = -1;
   int disable_frame = -1;
+  bit marks_off = 1'b0;
   bit step_sweep = 1'b0;
   bit check_latency = 1'b0;
   bit failed = 1'b0;
@@ -925,7 +926,7 @@ module blstm_enc_tb;
       s_axis_tvalid = 1'b1;
       s_axis_tdata = input_image[2 + 9 * frame + beat];
       s_axis_tuser = (frame == tuser_flip_frame && beat >= 4) ? !control[0] : control[0];
-      s_axis_tlast = beat == 7 && control[1];
+      s_axis_tlast = beat == 7 && control[1] && !marks_off;
       do begin
         after_core_edges(1);
         if (!rst_core_n || segment_now != segment) begin
@@ -1578,6 +1579,13 @@ module blstm_enc_tb;
       if ($value$plusargs("revision=%s", revision) && revision == "eco") begin
         eco_revision = 1'b1;
         expect_name = "expect_eco.hex";
+      end
+      // Midpass and the workload send no end marks, so that passes queue behind each other as in steady
+      // traffic, and an utterance without a mark runs as in the base revision.
+      if (test_name == "midpass" || test_name == "workload") begin
+        marks_off = 1'b1;
+        eco_revision = 1'b0;
+        expect_name = "expect_base.hex";
       end
     end
     begin
