@@ -45,7 +45,7 @@ FINAL_INPUTS := $(BUILD)/route/route.odb flow/final.tcl $(TIMING_INPUTS)
 .PHONY: all floorplan scan_swap pdn place stitch cts grt route final picture views check-floorplan \
 	check-floorplan-selftest clock-report
 
-all: final views check-floorplan
+all: final views check-floorplan eco
 
 views: $(SRAM_LEFS) $(SRAM_LIBS)
 floorplan: $(BUILD)/floorplan/floorplan.odb
@@ -230,11 +230,15 @@ include eco/eco.mk
 include tools/checks.mk
 include formal/model.mk
 
-# sign-off from a clean build: the flow, the sign-off command, then the
-# project's own checks
+# sign-off from a clean build: the flow and the revision, the sign-off command
+# on both, then the project's own checks; every step runs, and any failure
+# fails the target at the end
 .PHONY: signoff
 signoff:
-	rm -rf $(BUILD)
+	rm -rf $(BUILD) $(ECO_BUILD)
 	$(MAKE) all
-	signoff run signoff/$(DESIGN).toml -j 6
-	$(MAKE) eqcheck-final check-scan check-xprop check-floorplan
+	@failed=0; \
+	signoff run signoff/$(DESIGN).toml -j 6 || failed=1; \
+	signoff run signoff/$(DESIGN)_eco.toml -j 6 || failed=1; \
+	$(MAKE) eqcheck-final eqcheck-eco check-scan check-xprop check-floorplan || failed=1; \
+	exit $$failed

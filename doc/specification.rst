@@ -328,16 +328,19 @@ encoder is disabled the remaining passes and the restart wait for the next
 enable, and the input stays held. Every frame received is emitted,
 and no padding is needed. The change is confined to ``rev_addr`` and
 ``chunk_seq``, with the per-stream pass start and end held in registers that
-the base revision already has.
+the base revision already has, and five new flops: the end marks of both
+streams, the sampled pin, and for each stream the choice between the two
+starts of a pass, registered so that the read address path keeps its base
+length.
 
 Floorplan
 ---------
 
-The outline is a 3420 x 2300 um rectangle less a 1140 x 920 um notch at its
-northeast corner, where the feature front end sits. The width is 1.49 times
+The outline is a 3420 x 2350 um rectangle less a 1140 x 950 um notch at its
+northeast corner, where the feature front end sits. The width is 1.46 times
 the height, and the notch takes a third of the width and 40% of the height.
-The L covers 6.82 mm2 (bounding box 7.87 mm2), within the 7 mm2 limit, and the
-outline never grows.
+The L covers 6.95 mm2 (bounding box 8.04 mm2), within the 7 mm2 limit. The
+outline was fixed at RTL freeze and never grows.
 
 Twelve sky130_sram_2kbyte_1rw1r_32x512_8 macros (683.1 x 416.54 um, 0.285 mm2
 each) and one sky130_sram_1kbyte_1rw1r_32x256_8 (479.78 x 397.5 um, 0.191
@@ -364,25 +367,25 @@ their side pins. Coordinates below are lower-left corners in um.
      - y 893.5, same x
      - ``u_rev.u_bank[0:3]``
    * - top channel
-     - y 1310 to 1380
+     - y 1310 to 1400
      - reverse port 1 and row A port 1 registers
    * - spine
-     - x 2219 to 2519, below y 1380
+     - x 2219 to 2519, below y 1400
      - operand registers, broadcast roots, bank address generators, output streamer, lanes; output pins below it
    * - east region
-     - x 3202 to 3420, below y 1380
+     - x 3202 to 3420, below y 1400
      - lanes of bank 3
    * - northwest row A, MX
-     - y 1380, ``u_param`` x 50, ``u_ring_mic`` x 590, ``u_ring_pen`` x 1333
+     - y 1400, ``u_param`` x 50, ``u_ring_mic`` x 590, ``u_ring_pen`` x 1333
      - port 0 up, port 1 down
    * - northwest channel
-     - y 1796.5 to 1873.5
+     - y 1816.5 to 1923.5
      - port 0 read data registers of rows A and B
    * - northwest row B, R0
-     - y 1873.5, ``u_obuf_pen`` x 50, ``u_obuf_mic`` x 793
+     - y 1923.5, ``u_obuf_pen`` x 50, ``u_obuf_mic`` x 793
      - port 0 down, port 1 tied off
    * - hub
-     - x 1476 to 2280 above y 1796.5, and x 2016 to 2280 from y 1380
+     - x 1476 to 2280 above y 1816.5, and x 2016 to 2280 from y 1400
      - input, rings' control, reversal addresses, sequencer, parameter control, output control, ECO area
 
 Each weight bank needs a channel on both pin edges, since port 0 has its data
@@ -390,9 +393,11 @@ on the bottom edge and its clock, enables and ``addr0[8:2]`` on the lower
 west side, and port 1 its data on the top edge, ``addr1[6:2]`` and ``csb1`` on
 the upper east side and ``addr1[8:7]`` on the bottom edge. Every read data pin
 may drive 0.02756 pF, about 100 um of routing, so its register is placed right
-across the halo. The bottom, top and northwest channels (85, 70 and 77 um)
-leave 55 to 70 um of rows after the halos, which holds two ranks of those
-registers.
+across the halo. The bottom, top and northwest channels (85, 90 and 107 um)
+leave 55 to 77 um of rows after the halos, which holds two ranks of those
+registers, and the top and northwest channels are wider than that because
+their horizontal tracks carry the ring, parameter and output buffer buses to
+the hub and the spine.
 
 Data enters at the notch edge into the hub, goes to the rings, and reaches
 both directions through the top channel and the spine. Weights are registered
@@ -406,13 +411,13 @@ to the output buffers and back down the spine to the south pins.
    * - pins
      - edge
    * - ``s_axis_*``
-     - east-facing edge of the notch, x 2280, y 1460 to 2220
+     - east-facing edge of the notch, x 2280, y 1480 to 2270
    * - ``m_axis_*``
      - south edge under the spine, x 2229 to 2509
    * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``, ``clk_reg``, ``rst_reg_n``
-     - west edge, y 1314 to 1376, at the top channel's mouth
+     - west edge, y 1322 to 1388, at the top channel's mouth
    * - ``reg_rdata``, ``reg_ack``
-     - west edge, y 1802 to 1868, at the northwest channel's mouth
+     - west edge, y 1822 to 1918, at the northwest channel's mouth
    * - ``clk_core``, ``rst_core_n``
      - west edge, y 690 to 705, level with the lane band
    * - ``scan_*``
@@ -422,14 +427,62 @@ The west pins sit at the channel mouths, since pins beside the macros put
 their wires into the 45 um strip between the west edge and the macros, which
 then carried half of the block's global route overflow.
 
+Utilization
+~~~~~~~~~~~
+
 Utilization is standard-cell area, with scan flops and clock gates and
-without taps, over the rows open to placement. At the first synthesis
-(1.08 mm2 of cells) the lane regions (band, spine and east region) are planned
-near 55%. No L of the stated proportions within 7 mm2 that holds the thirteen
-macros with channels on both pin edges of the weight banks reaches 55% over
-all its rows, so the overall figure stands below the 55% target for that
-cause (design review finding R8). The hub is held at 50% or less, so that the
-ECO's cells fit without moving neighbours.
+without taps, over the rows open to placement. The lane regions (band, spine
+and east region) are planned near 55%, the hub at 50% or less so that the
+ECO's cells fit without moving neighbours, and the block as a whole stands
+against the 55% target.
+
+At RTL freeze the outline was derived again from the measured cell area. The
+frozen RTL synthesizes to 1.193 mm2 of cells with scan flops (102,754 cells).
+After placement, with the buffers of the placement repair, the lane regions
+hold 1.093 mm2 of cells. At 55% they would need 1.99 mm2 of rows, 0.27 mm2
+more than they have, and an L of the stated proportions that gives them that
+much exceeds 7 mm2. The outline therefore grew only to the limit: the 0.13 mm2
+that it allowed went to the top channel (70 to 90 um) and the northwest
+channel (77 to 107 um), whose global routes overflowed in every placement of
+the earlier outline, and both were clear in every placement after. The
+figures of the frozen outline are below (placement of commit a261ae3).
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - cells (mm2)
+     - rows (mm2)
+     - utilization
+   * - lane band
+     - 0.669
+     - 1.043
+     - 64.1%
+   * - spine
+     - 0.237
+     - 0.390
+     - 60.7%
+   * - east region
+     - 0.187
+     - 0.282
+     - 66.5%
+   * - hub
+     - 0.051
+     - 0.507
+     - 10.0%
+   * - channels and gaps
+     - 0.114
+     - 0.617
+     - 18.5%
+   * - whole block
+     - 1.257
+     - 2.840
+     - 44.3% (42.0% with the synthesized area alone)
+
+No L of the stated proportions within 7 mm2 that holds the thirteen macros
+with channels on both pin edges of the weight banks reaches 55% over all its
+rows, so the overall figure stands below the 55% target for that cause
+(design review finding R8).
 
 Power
 -----

@@ -54,48 +54,40 @@ Hooks the base lacks
 
 - The base revision counts a stream's frames only inside ``ring_ctrl``. Since
   ``top`` always equals ``base + 35`` there, its seven flops per stream are
-  reused as the frame count, and no flop is added in ``rev_addr``. Four of
-  them change reset value.
+  reused as the frame count. Their reset value becomes 127, so synthesis
+  names them anew.
+- The choice between ``base + 35`` and ``top`` is held in a flop per stream,
+  ``short``, loaded from the next values of ``top`` and ``base``. With the
+  subtract and compare in the read address path, the routed revision missed
+  setup by up to 6 ns before repair and needed more than 300 new cells to
+  close.
 - ``ring_ctrl`` advances its reverse count by a whole chunk at every pass,
   so after a short last pass the count of unsent frames never reaches
   zero. The restart of an ending stream therefore waits for an empty
   forward queue and no frame ready to send, which ``chunk_seq`` already
   sees, and ``ring_ctrl`` is left unchanged.
 
-Size
-----
+The five new flops are ``ending[1:0]`` and ``last_sampled`` in ``chunk_seq``
+and ``short`` of each stream in ``rev_addr``.
 
-Each module was synthesized alone at the slow corner, base and patched.
+Physical change
+---------------
 
-.. list-table::
-   :header-rows: 1
-
-   * - module
-     - base cells
-     - ECO cells
-     - base flops
-     - ECO flops
-   * - ``rev_addr``
-     - 307
-     - 360
-     - 57
-     - 57
-   * - ``chunk_seq``
-     - 1975
-     - 1986
-     - 263
-     - 266
-
-The three new flops are ``ending[1:0]`` and ``last_sampled`` in
-``chunk_seq``. A whole-block synthesis differs by a few hundred cells in
-either direction between near-identical sources, so it does not measure
-the change.
+The revision is a script on the routed base database (``flow/eco.tcl``),
+after the base flow has run. Its netlist is the patched RTL synthesized with
+the base script, with every flop swapped for its scan twin and stitched in the
+base chains' order (``flow/eco_netlist.tcl``); the five new flops join chain
+0, which runs through the hub, behind a flop of their own module. The script
+takes that netlist into the routed database where registers, macros and
+ports see other signals, places and repairs the new cells among the base
+cells, routes, repairs the last setup misses on extracted wires, and fills.
+New flops join the clock leaf and the ``scan_en`` branch beside them. The
+script fails if it adds or moves more than 300 cells.
 
 Make targets
 ------------
 
-``eco/eco.mk`` runs from the repository root, included by the Makefile or
-with ``make -f eco/eco.mk``.
+``eco/eco.mk`` runs from the repository root, included by the Makefile.
 
 .. list-table::
    :header-rows: 1
@@ -108,10 +100,24 @@ with ``make -f eco/eco.mk``.
    * - ``eco-bench``
      - Builds the testbench on the patched copy and runs it with
        ``+revision=eco``, which compares with ``expect_eco.hex``.
+   * - ``eco-synth``
+     - Synthesizes the patched copy into ``build/eco/synth/``.
+   * - ``eco-layout``
+     - The revision's netlist and the script on the routed base database,
+       then extraction and GDS in ``build/eco/final/``.
+   * - ``eco-handoff``
+     - GDS, LEF, netlist, constraints, and timing models and parasitics at
+       three corners in ``build/eco/handoff/``.
+   * - ``eco``
+     - All of the above.
 
-``eco-bench`` runs every testbench run except ``workload``
-(``ECO_TESTS``). The testbench times passes and reports ``FIGURE
-frame_cycles`` in the base revision only, so the workload run cannot pass in
-the ECO revision, although its frames match. Every case has an
-``expect_eco.hex``. A host restart in the runs that write one either follows
-the automatic restart or joins it.
+The revision's sign-off configuration is ``signoff/blstm_enc_eco.toml``, with
+the base limits, a ``[frozen]`` table on the base layout and a goal of at
+most 300 cells added or moved. ``make eqcheck-eco`` proves the routed netlist
+of the revision equal to the patched RTL.
+
+The midpass and workload runs send no end marks, so they run as in the base
+revision and compare with ``expect_base.hex``; the workload run gives the
+revision's power figure. Every other case has an ``expect_eco.hex``. A host
+restart in the runs that write one either follows the automatic restart or
+joins it.

@@ -5,14 +5,53 @@ ECO_PATCH ?= eco/rtl.patch
 ECO_RTL := $(patsubst rtl/%,$(ECO_RTL_DIR)/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 ECO_THREADS ?= 2
 
-# workload is left out, since the testbench takes its pass timing and throughput figure in the base revision only
-ECO_TESTS ?= smoke interleave backpressure stall bias eco_base reset_core reset_both reset_sweep regs midpass
+ECO_TESTS ?= smoke interleave backpressure stall bias workload eco_base reset_core reset_both reset_sweep regs midpass
 
 ECO_BENCH_DIR := $(ECO_BUILD)/tb
 ECO_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 ECO_BENCH_FILES := tb/sram_models.sv tb/blstm_enc_tb.sv
 
-.PHONY: eco-rtl eco-bench
+.PHONY: eco-rtl eco-bench eco-synth eco-layout eco-handoff eco
+
+eco: eco-bench eco-layout eco-handoff
+
+# synthesis of the patched copy with the base revision's script and constraints
+ECO_SYNTH_DIR := $(ECO_BUILD)/synth
+# the revision's design description, for the equivalence check and the sign-off
+$(ECO_BUILD)/design.json: design.json eco/design.py $(ECO_BUILD)/rtl.applied
+	python3 eco/design.py design.json $(ECO_RTL_DIR) $@
+
+eco-synth: $(ECO_BUILD)/rtl.applied
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH_DIR) SYNTH_RTL="$(ECO_RTL)"
+
+# the revision's netlist with the base scan chains, then the script on the routed base database
+# The synthesis runs in a make of its own, since its netlist rule belongs to the tool's include.
+eco-layout: eco-synth
+	$(MAKE) --no-print-directory $(ECO_BUILD)/final/final.gds
+
+$(ECO_BUILD)/netlist/target.v: $(ECO_SYNTH_DIR)/synth.v $(BUILD)/stitch/chains.txt flow/eco_netlist.tcl \
+		flow/scan_twins.tcl flow/settings.tcl
+	@mkdir -p $(@D)
+	ECO_DIR=$(ECO_BUILD) $(PNR) -exit flow/eco_netlist.tcl > $(@D)/eco_netlist.log 2>&1 \
+		|| { tail -n 20 $(@D)/eco_netlist.log; exit 1; }
+
+$(ECO_BUILD)/route/route.odb: $(BUILD)/route/route.odb $(ECO_BUILD)/netlist/target.v flow/eco.tcl $(TIMING_INPUTS)
+	@mkdir -p $(@D)
+	ECO_DIR=$(ECO_BUILD) $(PNR) -exit flow/eco.tcl > $(@D)/eco.log 2>&1 \
+		|| { tail -n 20 $(@D)/eco.log; exit 1; }
+	@cat $(@D)/cells.txt
+
+$(ECO_BUILD)/final/final.odb: $(ECO_BUILD)/route/route.odb flow/final.tcl $(TIMING_INPUTS)
+	@mkdir -p $(@D)
+	BUILD_DIR=$(ECO_BUILD) VIEWS_DIR=$(VIEWS) $(PNR) -exit flow/final.tcl > $(@D)/final.log 2>&1 \
+		|| { tail -n 20 $(@D)/final.log; exit 1; }
+
+$(ECO_BUILD)/final/final.def $(ECO_BUILD)/final/final.spef $(ECO_BUILD)/final/final.v: $(ECO_BUILD)/final/final.odb ;
+
+$(ECO_BUILD)/final/final.gds: $(ECO_BUILD)/final/final.def flow/stream.py $(KIT_LEFS) $(SRAM_LEFS) $(CELL_GDS) $(SRAM_GDS)
+	$(PYTHON_EXE) flow/stream.py $< $@.new $(STREAM_TECH) "$(KIT_LEFS) $(SRAM_LEFS)" "$(CELL_GDS) $(SRAM_GDS)" \
+		> $(ECO_BUILD)/final/stream.log 2>&1 || { tail -n 20 $(ECO_BUILD)/final/stream.log; exit 1; }
+	mv $@.new $@
 
 eco-rtl: $(ECO_BUILD)/rtl.applied
 
@@ -48,3 +87,33 @@ eco-bench: $(ECO_BENCH_DIR)/bench
 		fi; \
 	done; \
 	exit $$failed
+
+# hand-off views of the revision, each corner's timing model from a session of its own
+ECO_HANDOFF := $(ECO_BUILD)/handoff
+ECO_VIEWS := $(addprefix $(ECO_HANDOFF)/$(DESIGN),.gds .lef .v _func.sdc _shift.sdc) \
+	$(foreach corner,$(VIEW_CORNERS),$(ECO_HANDOFF)/$(DESIGN)_$(corner).lib)
+
+eco-handoff: eco-layout
+	$(MAKE) --no-print-directory $(ECO_VIEWS)
+
+$(ECO_HANDOFF)/$(DESIGN).lef: $(ECO_BUILD)/final/final.def flow/lef_view.tcl flow/settings.tcl
+	@mkdir -p $(ECO_BUILD)/view_runs
+	BUILD_DIR=$(ECO_BUILD) VIEWS_DIR=$(VIEWS) $(PNR) -exit flow/lef_view.tcl > $(ECO_BUILD)/view_runs/lef.log 2>&1 \
+		|| { tail -n 30 $(ECO_BUILD)/view_runs/lef.log; exit 1; }
+
+$(ECO_HANDOFF)/$(DESIGN)_%.lib: $(ECO_BUILD)/final/final.def flow/timing_view.tcl flow/settings.tcl $(FUNC_SDC)
+	@mkdir -p $(ECO_BUILD)/view_runs
+	BUILD_DIR=$(ECO_BUILD) VIEWS_DIR=$(VIEWS) VIEW_CORNER=$* $(PNR) -exit flow/timing_view.tcl \
+		> $(ECO_BUILD)/view_runs/$*.log 2>&1 || { tail -n 30 $(ECO_BUILD)/view_runs/$*.log; exit 1; }
+
+$(ECO_HANDOFF)/$(DESIGN).gds: $(ECO_BUILD)/final/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_HANDOFF)/$(DESIGN).v: $(ECO_BUILD)/final/final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_HANDOFF)/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@

@@ -19,19 +19,35 @@
  
    // next pass of each stream: first stepped frame and base frame
    logic [6:0] pass_top [2];
-@@ -47,24 +52,33 @@
+@@ -46,25 +51,52 @@
+   for (genvar s = 0; s < 2; s++) begin : g_stream
      logic [6:0] top;
      logic [6:0] base;
++    logic       begun;
      logic [6:0] span;
++    logic       short;
++    logic       short_stay;
++    logic       short_move;
 +    logic [6:0] first;
- 
++
 +    // top is the newest frame begun, counted at its first beat so that a pass issued with the last beat of its
 +    // look-ahead sees that frame. A pass starts at base + 35, or at top when the utterance ends before that.
++    assign begun = beat_valid && (beat_stream == s) && (beat_index == 3'd0);
++    assign span = top - base;
++
++    // The choice between the two starts is registered with top and base, from their next values, so that the
++    // subtract and compare stay off the ring read address path. A new frame moves the span up by one, with 127
++    // wrapping to 0, and a pass moves it down by 24.
++    assign short_stay = begun ? ((span < SPAN_TOP - 7'd1) || (span == NO_FRAME)) : (span < SPAN_TOP);
++    assign short_move = begun ? ((span >= CHUNK - 7'd1) && (span < SPAN_TOP + CHUNK - 7'd1))
++                              : ((span >= CHUNK) && (span < SPAN_TOP + CHUNK));
+ 
      always_ff @(posedge stream_clk[s] or negedge rst_n) begin
        if (!rst_n) begin
 -        top <= SPAN_TOP;
 +        top <= NO_FRAME;
          base <= '0;
++        short <= 1'b0;
        end else if (clear[s]) begin
 -        top <= SPAN_TOP;
 +        top <= NO_FRAME;
@@ -39,20 +55,24 @@
 -      end else if (pass_go && (pass_stream == s)) begin
 -        top <= top + CHUNK;
 -        base <= base + CHUNK;
++        short <= 1'b0;
 +      end else begin
-+        if (beat_valid && (beat_stream == s) && (beat_index == 3'd0)) begin
++        if (begun) begin
 +          top <= top + 7'd1;
 +        end
 +        if (pass_go && (pass_stream == s)) begin
 +          base <= base + CHUNK;
++          short <= short_move;
++        end else begin
++          short <= short_stay;
 +        end
        end
      end
  
-+    // base is a multiple of 8, so adding 35 carries only into bits 6:5
-     assign span = top - base;
+-    assign span = top - base;
 -    assign pass_top[s] = top;
-+    assign first = (span < SPAN_TOP) ? top : {base[6:5] + 2'd1, base[4:3], 3'b011};
++    // base is a multiple of 8, so adding 35 carries only into bits 6:5
++    assign first = short ? top : {base[6:5] + 2'd1, base[4:3], 3'b011};
 +    assign pass_top[s] = first;
      assign pass_base[s] = base;
 -    assign first_frame[s] = top;
@@ -85,7 +105,7 @@
    // arrival order of queued forward frames, one stream bit per frame
    logic        order [128];
    logic [7:0]  order_head;
-@@ -213,7 +222,10 @@
+@@ -217,7 +226,10 @@
  
    assign restart_active = restart_pending;
  
@@ -97,7 +117,7 @@
  
    // a swap starts only from a quiet forward direction, registered and cleared as a step starts
    always_ff @(posedge clk or negedge rst_n) begin
-@@ -441,6 +453,9 @@
+@@ -445,6 +457,9 @@
        from_queue = 1'b1;
      end else if (lookahead_done) begin
        pass_candidate_valid = !restart_pending[lookahead_stream];
@@ -107,7 +127,7 @@
      end
    end
  
-@@ -461,6 +476,26 @@
+@@ -465,6 +480,26 @@
      end
    end
  
@@ -134,7 +154,7 @@
    assign rev_new_go = !rev_active && run && pass_candidate_valid && first_slot_ok[pass_candidate] && rev_step_idle && !rev_step_start;
    assign rev_next_go = rev_active && rev_step_idle && !rev_step_start && run_slot_ok;
    assign rev_stream = rev_active ? rev_run_stream : pass_candidate;
-@@ -602,7 +637,10 @@
+@@ -606,7 +641,10 @@
                           && input_idle
                           && !fwd_done[restart_stream]
                           && !pass_done[restart_stream]
@@ -146,7 +166,7 @@
                           && out_idle;
  
    assign remove = fwd_commit || ((restart_state == RESTART_PURGE) && head_ready[restart_stream] && !purge_removed);
-@@ -622,8 +660,9 @@
+@@ -626,8 +664,9 @@
        zero_go <= 1'b0;
        stream_clear <= 2'b00;
        purge_removed <= remove && !fwd_commit;

@@ -1,7 +1,7 @@
 # continuous integration
 # Each step runs even when an earlier one fails, and the tally closes the log.
 CI_OUT := build/signoff
-CI_STEPS := ci-model ci-function ci-flow ci-early ci-floorplan ci-netlist
+CI_STEPS := ci-model ci-function ci-flow ci-early ci-floorplan ci-netlist ci-eco
 
 .PHONY: ci $(CI_STEPS)
 
@@ -31,3 +31,9 @@ ci-early: $(BUILD)/place/place.def
 ci-floorplan: check-floorplan check-floorplan-selftest
 
 ci-netlist: eqcheck-final check-scan check-xprop
+
+# the end-of-utterance revision: its bench runs, the script on the routed base
+# database, and the equivalence of its routed netlist with the patched RTL
+ci-eco: final
+	$(MAKE) --no-print-directory eco-bench eco-layout
+	$(MAKE) --no-print-directory eqcheck-eco

@@ -1,0 +1,82 @@
+source [file join [file dirname [info script]] settings.tcl]
+set eco_dir $::env(ECO_DIR)
+set stage_dir $eco_dir/route
+file mkdir $stage_dir
+set_thread_count $route_threads
+
+read_db $build_dir/route/route.odb
+source [file join [file dirname [info script]] timing.tcl]
+set ::clock_tree_built 1
+set block [ord::get_db_block]
+remove_fillers
+
+set base_cells {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict set base_cells [$inst getName] [list [[$inst getMaster] getName] [$box xMin] [$box yMin]]
+}
+
+# new logic
+# The revision's netlist comes in where its registers, macros and ports see
+# other signals, and the cells that still serve keep their places and wires.
+# New registers join the clock leaf and the scan_en branch beside them, since
+# the tree stays as it is. The new cells are placed, repaired and routed
+# globally, and only cells in their way move.
+read_constraints -global_routing
+update_layout -setup_margin $setup_margin $eco_dir/netlist/target.v
+
+report_stage_timing $stage_dir 1
+
+# detailed routes
+detailed_route -output_drc $stage_dir/drc.rpt -bridge_antennas -verbose 1
+repair_antennas $antenna_diode -jumper_only -ratio_margin $route_antenna_margin
+detailed_route -output_drc $stage_dir/drc.rpt -verbose 1
+
+# the last misses, on extracted wires
+# Slew and load were repaired with the new cells, so this round only sizes and
+# buffers for setup and hold, which keeps the count of new cells low. Its own
+# timing read 0.05 ns more setup slack than the final stage's, so it aims
+# that much higher.
+set routed_margin 0.07
+repair_routed_timing -setup_margin $routed_margin -hold_margin 0.02 -skip_design \
+  -extract_args [list -ext_model_file $rc_rules -exact]
+
+# cells added and moved, against the limit
+set added 0
+set moved 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $base_cells $name]} {
+    incr added
+    continue
+  }
+  lassign [dict get $base_cells $name] master x y
+  set box [$inst getBBox]
+  if {[$box xMin] != $x || [$box yMin] != $y} {
+    incr moved
+  }
+  if {[[$inst getMaster] getName] ne $master} {
+    incr resized
+  }
+}
+set removed [expr {[dict size $base_cells] - ([llength [$block getInsts]] - $added)}]
+set eco_cell_limit 300
+set summary "cells added $added, moved $moved, resized in place $resized, removed $removed"
+puts $summary
+set report [open $stage_dir/cells.txt w]
+puts $report $summary
+close $report
+if {$added + $moved > $eco_cell_limit} {
+  error "the revision adds or moves [expr {$added + $moved}] cells, over the limit of $eco_cell_limit"
+}
+
+# decap and fill
+filler_placement [concat $decap_cells $fill_cells]
+global_connect
+check_placement
+detailed_route -check_only -output_drc $stage_dir/drc_filled.rpt
+check_antennas -report_file $stage_dir/antennas.rpt
+
+write_db $stage_dir/route.odb
+write_def $stage_dir/route.def

@@ -1,0 +1,107 @@
+include = "signoff/blstm_enc.limits.toml"
+name = "blstm_enc-eco"
+design = "build/eco/design.json"
+patience = 3
+
+[vars]
+layout = "build/eco"
+base = "build/blstm_enc"
+
+[files]
+synth = "$layout/synth/synth.v"
+def = "$layout/final/final.def"
+gds = "$layout/final/final.gds"
+
+# The revision is a script on the routed base database, which stays as it was
+# in its pins, outline and clock tree. New registers join existing leaves.
+[frozen]
+start = "$base/final/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+except = ["u_chunk_seq.ending*", "u_chunk_seq.last_sampled*", "u_rev_addr.g_stream*.short*", "u_rev_addr.g_stream*.top*"]
+reason = "the end-of-utterance revision may add logic and move cells in its way, but leaves the pins, the outline and the clock tree of the base revision as they are; its five new registers, and the eight bits of top whose reset value turns from 0 to 1, which synthesis names anew, are sinks on existing leaves of the tree"
+
+# at most 300 cells added or moved
+[[goal]]
+figure = "eco_cells"
+value = "cells_added + cells_moved"
+max = 300
+
+[[mode]]
+name = "func"
+sdc = ["constraints/blstm_enc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/blstm_enc_shift.sdc"]
+
+[power]
+workload = "test=workload +load_period_ns=40 +reg_period_ns=40"
+from_ns = "steady_from_ns"
+to_ns = "steady_to_ns"
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "$base/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "$base/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 4.8]
+output_ns = [0.0, 4.8]
+
+[[timing.macro_pin]]
+name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
+reason = "the kit gives the SRAM address and mask pins a 0.04 ns slew limit, the largest input slew of its tables, which no cell meets; they are held to the 0.75 ns slew limit that the constraints set on the design"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after the floorplan, and scan_out is tied low until then"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_reg_n"]
+modes = ["func"]
+reason = "both resets are asserted asynchronously and released through a two-flop synchronizer in each domain that they clear"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.q"]
+modes = ["func"]
+reason = "the core reset clears the register port's view of the core at once, through that view's own two-flop synchronizer, so no access starts while the core is in reset"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_reg_n"]
+modes = ["shift"]
+reason = "in shift mode scan_mode takes the resets from the pins past the synchronizers, and the tester holds them high while it shifts"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_if.request_level", "u_reg_if.ack_level", "u_reg_if.core_up"]
+reason = "the four-phase request and acknowledge levels of the register port, and the core's out-of-reset flag, each pass a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_if.core_ready"]
+reason = "the core's ready flag passes a two-flop synchronizer into the register port clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_if.hold_we", "u_reg_if.hold_addr", "u_reg_if.hold_wdata"]
+reason = "the access is held in the register port clock and loaded into the core once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_if.response"]
+reason = "the response is held in the core until the request falls, and is loaded into reg_rdata once the synchronized acknowledge is seen"
+
+[[retimed]]
+registers = ["u_out_align.*"]
+reason = "synthesis joins the output streamer's tag registers, which hold equal values from reset on; the equivalence check proves the final netlist equal to the RTL register by register"
+
