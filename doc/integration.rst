@@ -21,7 +21,7 @@ Views
      - the block with the kit cells and the SRAM layouts merged
    * - LEF
      - ``blstm_enc.lef``
-     - the bounding box as the macro size, with the L drawn by obstructions on li1 to met4 because the kit's technology LEF has no overlap layer (the chip can route through the notch but cannot place cells there), pins cut out of the obstructions by the layer spacing, and the met4 supply straps as pins
+     - the bounding box as the macro size, with the L drawn by obstructions on li1 to met4 because the kit's technology LEF has no overlap layer (the chip can route through the notch but cannot place cells there), pins cut out of the obstructions by the layer spacing, and the supply pins where the chip's met5 straps cross the met4 straps
    * - Liberty
      - ``blstm_enc_<corner>.lib``
      - one timing model per corner (ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95) in functional mode, written from the routed block and that corner's parasitics, with the clock tree in its arcs and no driving cell on the ports

@@ -5,3 +5,18 @@ route-7,8feb73f,route,0.385,0.0,0.084,3305,0,,first_route.rst
 signoff-1,8feb73f,signoff,0.385,0.0,0.084,3305,39,1377500,signoff_1.rst
 signoff-2,d24a18e,signoff,0.162,0.0,0.091,1883,0,1415450,signoff_2.rst
 b2_4,74d8ee4,route,0.197,0.0,0.088,1237,0,,signoff_2.rst
+signoff-3a,d7e63a0,signoff (stopped),,,,1300,0,,signoff_3.rst
+outline-1,d7e63a0,global route,,,,6973,,,outline_freeze.rst
+outline-2,d7e63a0,global route,,,,1121,,,outline_freeze.rst
+outline-3,d7e63a0,global route,,,,4441,,,outline_freeze.rst
+outline-4,d7e63a0,global route,,,,2766,,,outline_freeze.rst
+outline-5,d7e63a0,global route,,,,2367,,,outline_freeze.rst
+outline-6,d7e63a0,global route,,,,2999,,,outline_freeze.rst
+outline-7,d7e63a0,global route,,,,2219,,,outline_freeze.rst
+outline-8,d7e63a0,global route,,,,1502,,,outline_freeze.rst
+outline-9,a261ae3,global route,,,,2004,,,outline_freeze.rst
+outline-10,a261ae3,global route,,,,5175,,,outline_freeze.rst
+outline-11,a261ae3,global route,,,,1925,,,outline_freeze.rst
+outline-12,a261ae3,global route,,,,4038,,,outline_freeze.rst
+route-9,a261ae3,route,,0.0,,2004,0,,outline_freeze.rst
+signoff-3,a261ae3,signoff,0.328,0.0,0.092,2004,0,1418404,signoff_3.rst

@@ -1,14 +1,17 @@
 name,figure,value
 blstm_enc,bench_frame_cycles,391.5
-blstm_enc,cell_area_um2,1.41545e+06
-blstm_enc,core_area_um2,7.79935e+06
-blstm_enc,die_area_um2,7.866e+06
+blstm_enc,bench_steady_from_ns,545194
+blstm_enc,bench_steady_to_ns,997142
+blstm_enc,cell_area_um2,1.4184e+06
+blstm_enc,core_area_um2,7.97555e+06
+blstm_enc,die_area_um2,8.037e+06
 blstm_enc,excepted_endpoints,2748
 blstm_enc,exceptions,16
-blstm_enc,hold_slack_ns,0.091193
+blstm_enc,hold_slack_ns,0.092023
 blstm_enc,max_delays_ns,9.62
 blstm_enc,period_ns,9.62
-blstm_enc,setup_slack_ns,0.162075
+blstm_enc,power_mw,327.332
+blstm_enc,setup_slack_ns,0.328323
 blstm_enc,synth_cells,102754
 blstm_enc,timed_endpoints,88416
-blstm_enc,wire_length_um,7.29878e+06
+blstm_enc,wire_length_um,7.51567e+06
