@@ -3,9 +3,12 @@ Integration notes
 
 ``blstm_enc`` is delivered as a hard block for the chip's top level: GDS, LEF,
 a timing model per corner, the netlist, parasitics and the constraints of both
-modes. ``make`` builds all of them from the repository into
-``build/blstm_enc/handoff``. They are built for the base revision. The ECO
-revision exists as an RTL patch (``eco/``) and its layout is not built yet.
+modes. ``make`` builds all of them from the repository, for the base
+revision into ``build/blstm_enc/handoff`` and for the end-of-utterance
+revision into ``build/eco/handoff``. Both revisions have the same outline,
+pins, grid and clock tree, so either can replace the other at the top without
+a change there; the end-of-utterance revision reads ``s_axis_tlast``, which
+the base revision leaves unread.
 
 Views
 -----
