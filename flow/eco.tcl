@@ -22,13 +22,14 @@ foreach inst [$block getInsts] {
 # New registers join the clock leaf and the scan_en branch beside them, since
 # the tree stays as it is. The new cells are placed, repaired and routed
 # globally, and only cells in their way move.
+source [file join $repo_dir tools pnr_hooks.tcl]
 read_constraints -global_routing
-update_layout -setup_margin $setup_margin $eco_dir/netlist/target.v
+take_netlist $eco_dir/netlist/target.v $setup_margin
 
 report_stage_timing $stage_dir 1
 
 # detailed routes
-detailed_route -output_drc $stage_dir/drc.rpt -bridge_antennas -verbose 1
+route_bridging_antennas $stage_dir/drc.rpt
 repair_antennas $antenna_diode -jumper_only -ratio_margin $route_antenna_margin
 detailed_route -output_drc $stage_dir/drc.rpt -verbose 1
 
@@ -38,8 +39,7 @@ detailed_route -output_drc $stage_dir/drc.rpt -verbose 1
 # timing read 0.05 ns more setup slack than the final stage's, so it aims
 # that much higher.
 set routed_margin 0.07
-repair_routed_timing -setup_margin $routed_margin -hold_margin 0.02 -skip_design \
-  -extract_args [list -ext_model_file $rc_rules -exact]
+repair_on_extracted_wires $routed_margin 0.02 $rc_rules
 
 # cells added and moved, against the limit
 set added 0

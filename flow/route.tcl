@@ -11,7 +11,8 @@ read_constraints -global_routing
 # detailed routes
 # Antennas that remain after the repair on global routes are bridged in
 # metal, so that no cell is added once the rows are filled.
-detailed_route -output_drc $stage_dir/drc.rpt -bridge_antennas -verbose 1
+source [file join $repo_dir tools pnr_hooks.tcl]
+route_bridging_antennas $stage_dir/drc.rpt
 
 # The sign-off check found a net 5% over its ratio that this check passed, so
 # the routed nets are bridged again to a margin below the rule.
