@@ -108,8 +108,11 @@ Make targets
    * - ``eco-handoff``
      - GDS, LEF, netlist, constraints, and timing models and parasitics at
        three corners in ``build/eco/handoff/``.
+   * - ``eco-check-scan``
+     - The scan shift simulation of the routed netlist through the
+       revision's chains, which ``flow/eco_netlist.tcl`` lists.
    * - ``eco``
-     - All of the above.
+     - The bench runs, the layout and the hand-off views.
 
 The revision's sign-off configuration is ``signoff/blstm_enc_eco.toml``, with
 the base limits, a ``[frozen]`` table on the base layout and a goal of at

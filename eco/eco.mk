@@ -11,7 +11,7 @@ ECO_BENCH_DIR := $(ECO_BUILD)/tb
 ECO_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 ECO_BENCH_FILES := tb/sram_models.sv tb/blstm_enc_tb.sv
 
-.PHONY: eco-rtl eco-bench eco-synth eco-layout eco-handoff eco
+.PHONY: eco-rtl eco-bench eco-synth eco-layout eco-handoff eco-check-scan eco
 
 eco: eco-bench eco-layout eco-handoff
 
@@ -117,3 +117,9 @@ $(ECO_HANDOFF)/$(DESIGN).v: $(ECO_BUILD)/final/final.v
 $(ECO_HANDOFF)/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
+
+# scan shift simulation of the revision's routed netlist through its chains
+eco-check-scan:
+	test -f $(ECO_BUILD)/final/final.v || { echo "no routed netlist of the revision: run make eco-layout"; exit 1; }
+	$(MAKE) --no-print-directory check-scan FINAL_NETLIST=$(ECO_BUILD)/final/final.v \
+		SCAN_CHAINS=$(ECO_BUILD)/netlist/chains.txt CHECKS_DIR=$(ECO_BUILD)/checks

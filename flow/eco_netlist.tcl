@@ -35,8 +35,10 @@ foreach inst [$block getInsts] {
 set all_flops $flops
 set chains {}
 set source [open $build_dir/stitch/chains.txt]
+set roots {}
 while {[gets $source line] >= 0} {
-  lassign $line index position name
+  lassign $line index position name root
+  dict set roots $index $root
   set name [register_name $name]
   if {[dict exists $flops $name]} {
     dict lappend chains $index $name
@@ -61,14 +63,18 @@ dict for {name inst} $flops {
 dict set chains $hub_chain $chain
 
 # stitch
+set chain_file [open $stage_dir/chains.txt w]
 foreach index [lsort -integer [dict keys $chains]] {
   set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set position 0
   foreach name [dict get $chains $index] {
     set flop [dict get $all_flops $name]
     set scan_data [$flop findITerm SCD]
     $scan_data disconnect
     $scan_data connect $previous
     set previous [[$flop findITerm Q] getNet]
+    puts $chain_file "$index $position [string map {\\ {}} [$flop getName]] [dict get $roots $index]"
+    incr position
   }
 
   # the scan output was tied low until now
@@ -101,5 +107,7 @@ foreach inst [$block getInsts] {
     odb::dbInst_destroy $inst
   }
 }
+
+close $chain_file
 
 write_verilog $stage_dir/target.v

@@ -33,7 +33,8 @@ ci-floorplan: check-floorplan check-floorplan-selftest
 ci-netlist: eqcheck-final check-scan check-xprop
 
 # the end-of-utterance revision: its bench runs, the script on the routed base
-# database, and the equivalence of its routed netlist with the patched RTL
+# database, the equivalence of its routed netlist with the patched RTL, and
+# the scan shift through its chains
 ci-eco: final
 	$(MAKE) --no-print-directory eco-bench eco-layout
-	$(MAKE) --no-print-directory eqcheck-eco
+	$(MAKE) --no-print-directory eqcheck-eco eco-check-scan

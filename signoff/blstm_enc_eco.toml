@@ -35,7 +35,7 @@ name = "shift"
 sdc = ["constraints/blstm_enc_shift.sdc"]
 
 [power]
-workload = "test=workload +load_period_ns=40 +reg_period_ns=40"
+workload = "test=workload,revision=eco +load_period_ns=40 +reg_period_ns=40"
 from_ns = "steady_from_ns"
 to_ns = "steady_to_ns"
 
