@@ -66,3 +66,9 @@ floorplan check.
    * - global route overflow
      - 1,883 tracks
      - 2,004 tracks
+
+Run ``signoff-4`` repeated the whole run on the same layout as rebuilt by the
+flow of commit 6425a40, byte for byte, after the layout tool's own commands
+moved into hooks and the midpass and workload runs lost their end marks. It
+ended SIGNOFF OPEN: every check passed, the record check among them, and the
+mutant bar is the only item open, as ``signoff/pending`` lists it.
