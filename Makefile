@@ -38,7 +38,7 @@ STITCH_INPUTS := $(BUILD)/place/place.odb flow/stitch.tcl flow/settings.tcl $(FU
 	$(SLOW_LIB) $(SRAM_LIBS)
 CTS_INPUTS := $(BUILD)/stitch/stitch.odb flow/cts.tcl $(TIMING_INPUTS)
 GRT_INPUTS := $(BUILD)/cts/cts.odb flow/grt.tcl $(TIMING_INPUTS)
-ROUTE_INPUTS := $(BUILD)/grt/grt.odb $(BUILD)/grt/congestion.txt flow/route.tcl $(TIMING_INPUTS) tools/pnr_hooks.tcl
+ROUTE_INPUTS := $(BUILD)/grt/grt.odb $(BUILD)/grt/congestion.txt flow/route.tcl flow/detail_steps.tcl $(TIMING_INPUTS) tools/pnr_hooks.tcl
 FINAL_INPUTS := $(BUILD)/route/route.odb flow/final.tcl $(TIMING_INPUTS)
 
 .DEFAULT_GOAL := all

@@ -35,7 +35,7 @@ $(ECO_BUILD)/netlist/target.v: $(ECO_SYNTH_DIR)/synth.v $(BUILD)/stitch/chains.t
 	ECO_DIR=$(ECO_BUILD) $(PNR) -exit flow/eco_netlist.tcl > $(@D)/eco_netlist.log 2>&1 \
 		|| { tail -n 20 $(@D)/eco_netlist.log; exit 1; }
 
-$(ECO_BUILD)/route/route.odb: $(BUILD)/route/route.odb $(ECO_BUILD)/netlist/target.v flow/eco.tcl $(TIMING_INPUTS) tools/pnr_hooks.tcl
+$(ECO_BUILD)/route/route.odb: $(BUILD)/route/route.odb $(ECO_BUILD)/netlist/target.v flow/eco.tcl flow/detail_steps.tcl $(TIMING_INPUTS) tools/pnr_hooks.tcl
 	@mkdir -p $(@D)
 	ECO_DIR=$(ECO_BUILD) $(PNR) -exit flow/eco.tcl > $(@D)/eco.log 2>&1 \
 		|| { tail -n 20 $(@D)/eco.log; exit 1; }

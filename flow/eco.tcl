@@ -22,16 +22,14 @@ foreach inst [$block getInsts] {
 # New registers join the clock leaf and the scan_en branch beside them, since
 # the tree stays as it is. The new cells are placed, repaired and routed
 # globally, and only cells in their way move.
-source [file join $repo_dir tools pnr_hooks.tcl]
+source [file join [file dirname [info script]] detail_steps.tcl]
 read_constraints -global_routing
 take_netlist $eco_dir/netlist/target.v $setup_margin
 
 report_stage_timing $stage_dir 1
 
 # detailed routes
-route_bridging_antennas $stage_dir/drc.rpt
-repair_antennas $antenna_diode -jumper_only -ratio_margin $route_antenna_margin
-detailed_route -output_drc $stage_dir/drc.rpt -verbose 1
+route_in_detail $stage_dir
 
 # the last misses, on extracted wires
 # Slew and load were repaired with the new cells, so this round only sizes and
@@ -71,12 +69,7 @@ if {$added + $moved > $eco_cell_limit} {
   error "the revision adds or moves [expr {$added + $moved}] cells, over the limit of $eco_cell_limit"
 }
 
-# decap and fill
-filler_placement [concat $decap_cells $fill_cells]
-global_connect
-check_placement
-detailed_route -check_only -output_drc $stage_dir/drc_filled.rpt
-check_antennas -report_file $stage_dir/antennas.rpt
+fill_and_check $stage_dir
 
 write_db $stage_dir/route.odb
 write_def $stage_dir/route.def
