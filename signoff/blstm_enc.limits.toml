@@ -79,3 +79,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_frame_cycles"
 max = 400
+
+# outline fixed at RTL freeze: 3420 x 2350 um less a 1140 x 950 um notch (6.95 mm2); the figure counts the bounding box
+[[goal]]
+figure = "die_area_um2"
+max = 8037000
