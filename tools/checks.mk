@@ -18,7 +18,7 @@ SCAN_BREAK_CHAIN ?= 0
 XPROP_TIE_INSTANCE ?= u_axis_in.count[0]
 XPROP_TIE_PIN ?= RESET_B
 
-.PHONY: check-scan check-scan-selftest check-xprop check-xprop-selftest eqcheck-synth eqcheck-final eqcheck-eco
+.PHONY: check-scan check-scan-selftest check-xprop check-xprop-selftest equiv-synth equiv-final equiv-eco
 
 define need_layout
 	@test -n "$(FINAL_NETLIST)" -a -n "$(SCAN_CHAINS)" || { \
@@ -85,15 +85,15 @@ check-xprop-selftest: $(SYNTH_NETLIST)
 EQCHECK_OPTIONS = --liberty $(SYNTH_LIBERTY) --gatesyn $(GATESYN) --eqcheck $(EQCHECK) \
 	--threads $(CHECK_THREADS) --wall-s $(EQCHECK_WALL_S)
 
-eqcheck-synth: $(SYNTH_NETLIST)
+equiv-synth: $(SYNTH_NETLIST)
 	python3 tools/eqcheck.py --netlist $(SYNTH_NETLIST) --work $(CHECKS_DIR)/eqcheck_synth $(EQCHECK_OPTIONS)
 
-eqcheck-final:
+equiv-final:
 	$(need_layout)
 	python3 tools/eqcheck.py --scan --netlist $(FINAL_NETLIST) --work $(CHECKS_DIR)/eqcheck_final $(EQCHECK_OPTIONS)
 
 # the end-of-utterance revision's routed netlist against its patched RTL
-eqcheck-eco: $(ECO_BUILD)/design.json
+equiv-eco: $(ECO_BUILD)/design.json
 	test -f $(ECO_BUILD)/final/final.v || { echo "no routed netlist of the revision: run make eco-layout"; exit 1; }
 	python3 tools/eqcheck.py --scan --design $(ECO_BUILD)/design.json --netlist $(ECO_BUILD)/final/final.v \
 		--work $(CHECKS_DIR)/eqcheck_eco $(EQCHECK_OPTIONS)
