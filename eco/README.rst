@@ -116,7 +116,7 @@ Make targets
 
 The revision's sign-off configuration is ``signoff/blstm_enc_eco.toml``, with
 the base limits, a ``[frozen]`` table on the base layout and a goal of at
-most 300 cells added or moved. ``make eqcheck-eco`` proves the routed netlist
+most 300 cells added or moved. ``make equiv-eco`` proves the routed netlist
 of the revision equal to the patched RTL.
 
 The midpass and workload runs send no end marks, so they run as in the base

@@ -34,7 +34,7 @@ than the final extraction.
 
 The power and drop items failed to run because the configuration named the
 base revision's workload run; with the revision's run name both pass. The
-mutant row was added to ``signoff/pending``. ``make eqcheck-eco`` proved the
+mutant row was added to ``signoff/pending``. ``make equiv-eco`` proved the
 routed netlist equal to the patched RTL in 8 seconds.
 
 .. list-table::

@@ -30,11 +30,11 @@ ci-early: $(BUILD)/place/place.def
 
 ci-floorplan: check-floorplan check-floorplan-selftest
 
-ci-netlist: eqcheck-final check-scan check-xprop
+ci-netlist: equiv-final check-scan check-xprop
 
 # the end-of-utterance revision: its bench runs, the script on the routed base
 # database, the equivalence of its routed netlist with the patched RTL, and
 # the scan shift through its chains
 ci-eco: final
 	$(MAKE) --no-print-directory eco-bench eco-layout
-	$(MAKE) --no-print-directory eqcheck-eco eco-check-scan
+	$(MAKE) --no-print-directory equiv-eco eco-check-scan
