@@ -522,6 +522,13 @@ Size
 
 ``LANES`` is 32. Only 16 and 32 keep the step formula, since a lane owns whole
 hidden units, and only 32 meets the throughput goal (design review finding
-R5). The first synthesis gave 102,926 cells (17,694 flops, 18 clock gates),
-about 1,450 cells a lane against the estimate of 1,200, mainly in the cell
-update. That is nearer 85,000 than half of it, so ``LANES`` stays at 32.
+R5).
+
+The planned size is the measured one: 102,754 cells after synthesis of the
+frozen RTL (commit 2083296), with 17,705 flops and 18 clock gates, as the
+sign-off run ``signoff-3`` counted them (figure ``synth_cells``). The early
+estimate of about 85,000 cells assumed 1,200 cells a lane. A lane takes about 1,450, mainly in the cell update, and every lane
+keeps its bias, accumulator, gate values and cell state in flops. Sixteen
+lanes would give about half the count but miss the throughput, so the size
+stands at 32 lanes. The end-of-utterance revision adds 267 cells to the
+base layout (run ``eco-1``).
