@@ -42,18 +42,20 @@ unrouted = re.findall(r"(\d+) unrouted nets?", text)
 if unrouted and int(unrouted[-1]):
     failures.append(f"{unrouted[-1]} unrouted nets")
 
-# slack of the final layout, by the flow's own extraction
-final_log = build / "final" / "final.log"
-final = final_log.read_text() if final_log.exists() else ""
-tns = dict(re.findall(r"^tns (max|min) (-?[0-9.]+)", final, re.M))
-if set(tns) != {"max", "min"}:
-    failures.append(f"no setup and hold TNS in {final_log}")
-else:
-    print(f"setup TNS {tns['max']} ns, hold TNS {tns['min']} ns")
-    if float(tns["max"]) < 0 and not listed(r"flow_setup\s"):
-        failures.append(f"setup TNS {tns['max']} ns")
-    if float(tns["min"]) < 0 and not listed(r"flow_hold\s"):
-        failures.append(f"hold TNS {tns['min']} ns")
+# slack of the final layout at every corner and mode, from its timing sessions
+for corner in ("ss_100C_1v60", "tt_025C_1v80", "ff_n40C_1v95"):
+    for mode in ("func", "shift"):
+        timing_log = build / "final" / f"timing_{mode}_{corner}.log"
+        timing = timing_log.read_text() if timing_log.exists() else ""
+        tns = dict(re.findall(r"^tns (max|min) (-?[0-9.]+)", timing, re.M))
+        if set(tns) != {"max", "min"}:
+            failures.append(f"no setup and hold TNS in {timing_log}")
+            continue
+        print(f"{mode} {corner}: setup TNS {tns['max']} ns, hold TNS {tns['min']} ns")
+        if float(tns["max"]) < 0 and not listed(r"flow_setup\s"):
+            failures.append(f"setup TNS {tns['max']} ns in {mode} at {corner}")
+        if float(tns["min"]) < 0 and not listed(r"flow_hold\s"):
+            failures.append(f"hold TNS {tns['min']} ns in {mode} at {corner}")
 
 for failure in failures:
     print(f"FAIL {failure}")
