@@ -7,6 +7,7 @@ BUILD := build/$(DESIGN)
 VIEWS := $(BUILD)/views
 THREADS ?= 8
 PYTHON_EXE ?= python3
+KLAYOUT ?= klayout
 export BUILD_DIR := $(BUILD)
 export NETLIST := $(SYNTH_NETLIST)
 export THREADS
@@ -24,6 +25,7 @@ CELL_GDS := $(KIT_DIR)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 SRAM_GDS := $(foreach sram,$(SRAMS),$(KIT_DIR)/sky130_sram_macros/gds/$(sram).gds)
 STREAM_TECH := $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
 FUNC_SDC := constraints/$(DESIGN)_func.sdc
+TIMING_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 SHIFT_SDC := constraints/$(DESIGN)_shift.sdc
 
 FLOORPLAN_INPUTS := $(SYNTH_NETLIST) flow/floorplan.tcl flow/settings.tcl $(KIT_LEFS) $(SRAM_LEFS)
@@ -31,7 +33,7 @@ SCAN_SWAP_INPUTS := $(BUILD)/floorplan/floorplan.odb flow/scan_swap.tcl flow/set
 PDN_INPUTS := $(BUILD)/scan_swap/scan_swap.odb flow/pdn.tcl flow/settings.tcl
 PLACE_INPUTS := $(BUILD)/pdn/pdn.odb flow/place.tcl flow/settings.tcl $(FUNC_SDC) /opt/signoff/sdc.tcl \
 	$(SLOW_LIB) $(SRAM_LIBS)
-PICTURE_INPUTS := $(BUILD)/place/place.def flow/image.tcl flow/settings.tcl $(KIT_LEFS) $(SRAM_LEFS)
+PICTURE_INPUTS := $(BUILD)/place/place.def flow/picture.py $(KIT_LEFS) $(SRAM_LEFS)
 TIMING_INPUTS := flow/settings.tcl flow/timing.tcl $(FUNC_SDC) $(SHIFT_SDC) /opt/signoff/sdc.tcl \
 	$(SLOW_LIB) $(FAST_LIB) $(SRAM_LIBS) $(RC_RULES)
 STITCH_INPUTS := $(BUILD)/place/place.odb flow/stitch.tcl flow/settings.tcl $(FUNC_SDC) /opt/signoff/sdc.tcl \
@@ -43,7 +45,7 @@ FINAL_INPUTS := $(BUILD)/route/route.odb flow/final.tcl $(TIMING_INPUTS)
 
 .DEFAULT_GOAL := all
 .PHONY: all floorplan scan_swap pdn place stitch cts grt route final picture views check-floorplan \
-	check-floorplan-selftest clock-report
+	check-floorplan-selftest check-abstract check-abstract-selftest clock-report
 
 all: final views check-floorplan eco
 
@@ -56,7 +58,8 @@ stitch: $(BUILD)/stitch/stitch.odb
 cts: $(BUILD)/cts/cts.odb $(BUILD)/cts/clock_report.txt
 grt: $(BUILD)/grt/congestion.txt
 route: $(BUILD)/route/route.odb $(BUILD)/route/congestion.txt
-final: $(BUILD)/final/final.gds $(BUILD)/final/layout.png $(BUILD)/final/clock_report.txt
+final: $(BUILD)/final/final.gds $(BUILD)/final/layout.png $(BUILD)/final/clock_report.txt \
+	$(foreach corner,$(TIMING_CORNERS),$(BUILD)/final/timing_func_$(corner).log $(BUILD)/final/timing_shift_$(corner).log)
 picture: $(BUILD)/place/layout.png $(BUILD)/final/layout.png
 clock-report: $(BUILD)/final/clock_report.txt
 
@@ -102,7 +105,36 @@ $(eval $(call stage,final,$(FINAL_INPUTS)))
 
 $(BUILD)/place/place.def: $(BUILD)/place/place.odb ;
 $(BUILD)/stitch/chains.txt $(BUILD)/stitch/stitch.v: $(BUILD)/stitch/stitch.odb ;
-$(BUILD)/final/final.def $(BUILD)/final/final.spef $(BUILD)/final/final.v: $(BUILD)/final/final.odb ;
+$(BUILD)/final/final.def $(BUILD)/final/final.v: $(BUILD)/final/final.odb ;
+
+# parasitics and timing of the final layout
+# The layout tool's own extraction read up to 0.19 ns less setup slack than
+# the sign-off, so each corner is extracted by the open extractor that the
+# sign-off runs, with the kit's rules for that corner, and timed in a session
+# of its own.
+RC_CORNER_RULES := $(foreach model,min nom max,$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(model).calibre)
+
+define final_timing
+.PRECIOUS: $(1)/final/final_%.spef
+$(1)/final/final_%.spef: $(1)/final/final.def flow/extract.tcl flow/settings.tcl $(KIT_LEFS) $(SRAM_LEFS) $(RC_CORNER_RULES)
+	@test -n "$(OPENROAD)" || { echo "tools/tools.mk sets no OPENROAD for the extraction"; exit 1; }
+	BUILD_DIR=$(1) VIEWS_DIR=$(VIEWS) EXTRACT_CORNER=$$* $(OPENROAD) -no_splash -exit flow/extract.tcl \
+		> $(1)/final/extract_$$*.log 2>&1 || { tail -n 20 $(1)/final/extract_$$*.log; exit 1; }
+
+$(1)/final/timing_func_%.log: $(1)/final/final_%.spef $(1)/final/final.odb flow/final_timing.tcl $(TIMING_INPUTS) \
+		$(KIT_DIR)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__%.lib
+	BUILD_DIR=$(1) VIEWS_DIR=$(VIEWS) TIMING_MODE=func TIMING_CORNER=$$* $(PNR) -exit flow/final_timing.tcl \
+		> $$@.new 2>&1 || { tail -n 20 $$@.new; exit 1; }
+	mv $$@.new $$@
+
+$(1)/final/timing_shift_%.log: $(1)/final/final_%.spef $(1)/final/final.odb flow/final_timing.tcl $(TIMING_INPUTS) \
+		$(KIT_DIR)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__%.lib
+	BUILD_DIR=$(1) VIEWS_DIR=$(VIEWS) TIMING_MODE=shift TIMING_CORNER=$$* $(PNR) -exit flow/final_timing.tcl \
+		> $$@.new 2>&1 || { tail -n 20 $$@.new; exit 1; }
+	mv $$@.new $$@
+endef
+
+$(eval $(call final_timing,$(BUILD)))
 
 # congestion by macro channel
 # Detailed routing starts only from global routes within the overflow limit.
@@ -117,16 +149,49 @@ $(BUILD)/route/congestion.txt: $(BUILD)/route/route.odb scripts/congestion_repor
 	mv $@.new $@
 
 # clock tree at every corner and mode
-$(BUILD)/cts/clock_report.txt: $(BUILD)/cts/cts.odb scripts/clock_report.tcl $(TIMING_INPUTS) $(TYPICAL_LIB)
-	CHECK_DESIGN=$< $(PNR) -exit scripts/clock_report.tcl > $@.new 2>&1 \
-		|| { tail -n 30 $@.new; exit 1; }
-	mv $@.new $@
+# Each corner is timed in a session of its own, as at sign-off, on the tree
+# stage's estimate or, once routed, on that corner's final extraction. A % in
+# the parasitics stands for the corner.
+TIMING_SPEF ?= $(BUILD)/final/final_%.spef
+TIMING_SPEFS = $(foreach corner,$(TIMING_CORNERS),$(subst %,$(corner),$(TIMING_SPEF)))
 
-$(BUILD)/final/clock_report.txt: $(BUILD)/final/final.odb $(BUILD)/final/final.spef scripts/clock_report.tcl \
-		$(TIMING_INPUTS) $(TYPICAL_LIB)
-	CHECK_DESIGN=$< CHECK_PARASITICS=$(BUILD)/final/final.spef $(PNR) -exit scripts/clock_report.tcl > $@.new 2>&1 \
-		|| { tail -n 30 $@.new; exit 1; }
+define clock_report
+	@rm -f $@.new
+	@failed=0; \
+	for corner in $(TIMING_CORNERS); do \
+		CHECK_DESIGN=$(1) CHECK_CORNER=$$corner CHECK_PARASITICS=$(2) \
+			$(PNR) -exit scripts/clock_report.tcl >> $@.new 2>&1 || failed=1; \
+	done; \
+	if [ $$failed -ne 0 ]; then grep -h '^FAIL\|^clock report' $@.new; exit 1; fi
 	mv $@.new $@
+endef
+
+$(BUILD)/cts/clock_report.txt: $(BUILD)/cts/cts.odb scripts/clock_report.tcl $(TIMING_INPUTS) $(TYPICAL_LIB)
+	$(call clock_report,$<,placement)
+
+$(BUILD)/final/clock_report.txt: $(BUILD)/final/final.odb $(TIMING_SPEFS) scripts/clock_report.tcl \
+		$(TIMING_INPUTS) $(TYPICAL_LIB)
+	$(call clock_report,$<,$(TIMING_SPEF))
+
+# worst setup and hold paths, with the floorplan region at both ends
+define worst_paths
+	@mkdir -p $(dir $(3))paths
+	@for corner in $(TIMING_CORNERS); do \
+		CHECK_DESIGN=$(1) CHECK_CORNER=$$corner CHECK_PARASITICS=$(2) PATHS_OUT=$(dir $(3))paths/$$corner.tsv \
+			$(PNR) -exit scripts/worst_paths.tcl > $(dir $(3))paths/$$corner.log 2>&1 \
+			|| { tail -n 20 $(dir $(3))paths/$$corner.log; exit 1; }; \
+	done
+	$(PYTHON_EXE) scripts/worst_paths_table.py $(3) "$(2)" \
+		$(foreach corner,$(TIMING_CORNERS),$(dir $(3))paths/$(corner).tsv)
+	@cat $(3)
+endef
+
+.PHONY: timing-paths
+timing-paths: $(BUILD)/final/worst_paths.txt
+
+$(BUILD)/final/worst_paths.txt: $(BUILD)/final/final.odb $(TIMING_SPEFS) scripts/worst_paths.tcl \
+		scripts/worst_paths_table.py $(TIMING_INPUTS) $(TYPICAL_LIB)
+	$(call worst_paths,$<,$(TIMING_SPEF),$@)
 
 # GDS of the cells, the SRAMs and the routing
 $(BUILD)/final/final.gds: $(BUILD)/final/final.def flow/stream.py $(KIT_LEFS) $(SRAM_LEFS) $(CELL_GDS) $(SRAM_GDS)
@@ -138,12 +203,11 @@ $(BUILD)/final/final.gds: $(BUILD)/final/final.def flow/stream.py $(KIT_LEFS) $(
 HANDOFF := $(BUILD)/handoff
 VIEW_RUNS := $(BUILD)/view_runs
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(DESIGN),.gds .lef .v _func.sdc _shift.sdc) \
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(DESIGN),.gds .lef .v _func.sdc _shift.sdc _notch.tcl) $(HANDOFF)/overlap.lef \
 	$(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib $(HANDOFF)/$(DESIGN)_$(corner).spef)
-LEF_VIEW_INPUTS := $(BUILD)/final/final.def flow/lef_view.tcl flow/settings.tcl $(KIT_LEFS) $(SRAM_LEFS)
+LEF_VIEW_INPUTS := $(BUILD)/final/final.def flow/lef_view.tcl flow/settings.tcl flow/overlap.lef $(KIT_LEFS) $(SRAM_LEFS)
 TIMING_VIEW_INPUTS := $(BUILD)/final/final.def flow/timing_view.tcl flow/settings.tcl $(FUNC_SDC) /opt/signoff/sdc.tcl \
-	$(KIT_LEFS) $(SRAM_LEFS) $(SRAM_LIBS) \
-	$(foreach model,min nom max,$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(model).calibre)
+	$(KIT_LEFS) $(SRAM_LEFS) $(SRAM_LIBS)
 
 .PHONY: handoff
 views: $(HANDOFF_VIEWS)
@@ -158,7 +222,7 @@ endef
 
 $(eval $(call view_stamp,lef,$(LEF_VIEW_INPUTS)))
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_stamp,$(corner),\
-	$(TIMING_VIEW_INPUTS) $(KIT_DIR)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(corner).lib)))
+	$(TIMING_VIEW_INPUTS) $(BUILD)/final/final_$(corner).spef $(KIT_DIR)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(corner).lib)))
 
 $(HANDOFF)/$(DESIGN).lef: $(VIEW_RUNS)/lef.sha256
 	@rm -f $@
@@ -189,20 +253,30 @@ $(HANDOFF)/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
 
+# the overlap layer, read after the kit's technology LEF, and the step that
+# opens the notch to the top's placement
+$(HANDOFF)/overlap.lef: flow/overlap.lef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/$(DESIGN)_notch.tcl: flow/open_notch.tcl
+	@mkdir -p $(@D)
+	cp $< $@
+
 # layout picture
 $(BUILD)/place/picture.sha256: $(PICTURE_INPUTS) always
 	@{ sha256sum $(PICTURE_INPUTS); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(BUILD)/place/layout.png: $(BUILD)/place/picture.sha256
-	@test -n "$(OPENROAD)" || { echo "tools/tools.mk sets no OPENROAD for the picture"; exit 1; }
-	QT_QPA_PLATFORM=offscreen IMAGE_STAGE=place $(OPENROAD) -exit flow/image.tcl > $(BUILD)/place/picture.log 2>&1 \
-		|| { tail -n 20 $(BUILD)/place/picture.log; exit 1; }
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -z -nc -rx -rd def_file=$(BUILD)/place/place.def -rd png_file=$@ \
+		-rd "title=$(DESIGN), placed" -rd "lef_files=$(KIT_LEFS) $(SRAM_LEFS)" -r flow/picture.py \
+		> $(BUILD)/place/picture.log 2>&1 || { tail -n 20 $(BUILD)/place/picture.log; exit 1; }
 
-$(BUILD)/final/layout.png: $(BUILD)/final/final.def flow/image.tcl flow/settings.tcl $(KIT_LEFS) $(SRAM_LEFS)
-	@test -n "$(OPENROAD)" || { echo "tools/tools.mk sets no OPENROAD for the picture"; exit 1; }
-	QT_QPA_PLATFORM=offscreen IMAGE_STAGE=final $(OPENROAD) -exit flow/image.tcl > $(BUILD)/final/picture.log 2>&1 \
-		|| { tail -n 20 $(BUILD)/final/picture.log; exit 1; }
+$(BUILD)/final/layout.png: $(BUILD)/final/final.def flow/picture.py $(KIT_LEFS) $(SRAM_LEFS)
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -z -nc -rx -rd def_file=$< -rd png_file=$@ \
+		-rd "title=$(DESIGN), routed" -rd "lef_files=$(KIT_LEFS) $(SRAM_LEFS)" -r flow/picture.py \
+		> $(BUILD)/final/picture.log 2>&1 || { tail -n 20 $(BUILD)/final/picture.log; exit 1; }
 
 # floorplan check
 check-floorplan: $(BUILD)/place/place.odb
@@ -224,6 +298,41 @@ check-floorplan-selftest: $(BUILD)/place/place.odb
 		grep -qF -- "$$finding" $(SELFTEST)/check.txt || { echo "selftest: not found: $$finding"; missing=1; }; \
 	done < tests/cases/floorplan_bad/expected.txt; \
 	[ $$missing -eq 0 ] && echo "selftest: the check failed on every planted fault"
+
+# abstract check
+# A top-level floorplan with the block at its origin places a front end of a
+# few hundred cells in the notch from the delivered views alone.
+ABSTRACT_CHECK := $(BUILD)/abstract_check
+ABSTRACT_CHECK_THREADS ?= 4
+ABSTRACT_VIEWS := $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/overlap.lef $(HANDOFF)/$(DESIGN)_notch.tcl
+ABSTRACT_LINES := '^read:|^overlap shapes|^rows in|^front end|^check_placement|^FAIL|^abstract check'
+
+check-abstract: $(ABSTRACT_VIEWS) scripts/abstract_check.tcl tools/lef_hooks.tcl
+	@mkdir -p $(ABSTRACT_CHECK)
+	@THREADS=$(ABSTRACT_CHECK_THREADS) CHECK_DIR=$(ABSTRACT_CHECK) \
+		$(PNR) -exit scripts/abstract_check.tcl > $(ABSTRACT_CHECK)/check.log 2>&1; \
+	status=$$?; grep -E $(ABSTRACT_LINES) $(ABSTRACT_CHECK)/check.log; exit $$status
+
+# The check must fail on the bounding-box forms of the abstract: the outline
+# on the overlap layer widened to the whole bounding box, and no outline at
+# all, as the abstract was before.
+check-abstract-selftest: $(ABSTRACT_VIEWS) scripts/abstract_check.tcl tools/lef_hooks.tcl
+	@mkdir -p $(ABSTRACT_CHECK)/box $(ABSTRACT_CHECK)/plain
+	@size=$$(awk '/^  SIZE /{print $$2, $$4; exit}' $(HANDOFF)/$(DESIGN).lef); \
+	sed "/^    LAYER OVERLAP ;$$/,/;$$/ s/^      POLYGON .*/      RECT  0 0 $$size ;/" $(HANDOFF)/$(DESIGN).lef \
+		> $(ABSTRACT_CHECK)/box/$(DESIGN).lef
+	@sed '/^    LAYER OVERLAP ;$$/,/;$$/d' $(HANDOFF)/$(DESIGN).lef > $(ABSTRACT_CHECK)/plain/$(DESIGN).lef
+	@failed=0; \
+	for form in box plain; do \
+		folder=$(ABSTRACT_CHECK)/$$form; \
+		THREADS=$(ABSTRACT_CHECK_THREADS) CHECK_DIR=$$folder ABSTRACT_LEF=$$folder/$(DESIGN).lef \
+			$(PNR) -exit scripts/abstract_check.tcl > $$folder/check.log 2>&1; \
+		status=$$?; grep -E '^FAIL|^abstract check' $$folder/check.log | sed "s/^/$$form: /"; \
+		if [ $$status -ne 1 ]; then echo "selftest: the check ended with $$status on the $$form form, not 1"; failed=1; \
+		elif ! grep -q '^FAIL no rows in the notch' $$folder/check.log; then \
+			echo "selftest: the check failed on the $$form form, but not for want of rows in the notch"; failed=1; fi; \
+	done; \
+	[ $$failed -eq 0 ] && echo "selftest: the check failed on both bounding-box forms"
 
 include scripts/ci.mk
 include eco/eco.mk

@@ -27,7 +27,8 @@ eco-synth: $(ECO_BUILD)/rtl.applied
 # the revision's netlist with the base scan chains, then the script on the routed base database
 # The synthesis runs in a make of its own, since its netlist rule belongs to the tool's include.
 eco-layout: eco-synth
-	$(MAKE) --no-print-directory $(ECO_BUILD)/final/final.gds
+	$(MAKE) --no-print-directory $(ECO_BUILD)/final/final.gds \
+		$(foreach corner,$(TIMING_CORNERS),$(ECO_BUILD)/final/timing_func_$(corner).log $(ECO_BUILD)/final/timing_shift_$(corner).log)
 
 $(ECO_BUILD)/netlist/target.v: $(ECO_SYNTH_DIR)/synth.v $(BUILD)/stitch/chains.txt flow/eco_netlist.tcl \
 		flow/scan_twins.tcl flow/settings.tcl
@@ -46,7 +47,9 @@ $(ECO_BUILD)/final/final.odb: $(ECO_BUILD)/route/route.odb flow/final.tcl $(TIMI
 	BUILD_DIR=$(ECO_BUILD) VIEWS_DIR=$(VIEWS) $(PNR) -exit flow/final.tcl > $(@D)/final.log 2>&1 \
 		|| { tail -n 20 $(@D)/final.log; exit 1; }
 
-$(ECO_BUILD)/final/final.def $(ECO_BUILD)/final/final.spef $(ECO_BUILD)/final/final.v: $(ECO_BUILD)/final/final.odb ;
+$(ECO_BUILD)/final/final.def $(ECO_BUILD)/final/final.v: $(ECO_BUILD)/final/final.odb ;
+
+$(eval $(call final_timing,$(ECO_BUILD)))
 
 $(ECO_BUILD)/final/final.gds: $(ECO_BUILD)/final/final.def flow/stream.py $(KIT_LEFS) $(SRAM_LEFS) $(CELL_GDS) $(SRAM_GDS)
 	$(PYTHON_EXE) flow/stream.py $< $@.new $(STREAM_TECH) "$(KIT_LEFS) $(SRAM_LEFS)" "$(CELL_GDS) $(SRAM_GDS)" \
@@ -90,21 +93,24 @@ eco-bench: $(ECO_BENCH_DIR)/bench
 
 # hand-off views of the revision, each corner's timing model from a session of its own
 ECO_HANDOFF := $(ECO_BUILD)/handoff
-ECO_VIEWS := $(addprefix $(ECO_HANDOFF)/$(DESIGN),.gds .lef .v _func.sdc _shift.sdc) \
-	$(foreach corner,$(VIEW_CORNERS),$(ECO_HANDOFF)/$(DESIGN)_$(corner).lib)
+ECO_VIEWS := $(addprefix $(ECO_HANDOFF)/$(DESIGN),.gds .lef .v _func.sdc _shift.sdc _notch.tcl) $(ECO_HANDOFF)/overlap.lef \
+	$(foreach corner,$(VIEW_CORNERS),$(ECO_HANDOFF)/$(DESIGN)_$(corner).lib $(ECO_HANDOFF)/$(DESIGN)_$(corner).spef)
 
 eco-handoff: eco-layout
 	$(MAKE) --no-print-directory $(ECO_VIEWS)
 
-$(ECO_HANDOFF)/$(DESIGN).lef: $(ECO_BUILD)/final/final.def flow/lef_view.tcl flow/settings.tcl
+$(ECO_HANDOFF)/$(DESIGN).lef: $(ECO_BUILD)/final/final.def flow/lef_view.tcl flow/settings.tcl flow/overlap.lef
 	@mkdir -p $(ECO_BUILD)/view_runs
 	BUILD_DIR=$(ECO_BUILD) VIEWS_DIR=$(VIEWS) $(PNR) -exit flow/lef_view.tcl > $(ECO_BUILD)/view_runs/lef.log 2>&1 \
 		|| { tail -n 30 $(ECO_BUILD)/view_runs/lef.log; exit 1; }
 
-$(ECO_HANDOFF)/$(DESIGN)_%.lib: $(ECO_BUILD)/final/final.def flow/timing_view.tcl flow/settings.tcl $(FUNC_SDC)
+$(ECO_HANDOFF)/$(DESIGN)_%.lib: $(ECO_BUILD)/final/final.def $(ECO_BUILD)/final/final_%.spef flow/timing_view.tcl \
+		flow/settings.tcl $(FUNC_SDC)
 	@mkdir -p $(ECO_BUILD)/view_runs
 	BUILD_DIR=$(ECO_BUILD) VIEWS_DIR=$(VIEWS) VIEW_CORNER=$* $(PNR) -exit flow/timing_view.tcl \
 		> $(ECO_BUILD)/view_runs/$*.log 2>&1 || { tail -n 30 $(ECO_BUILD)/view_runs/$*.log; exit 1; }
+
+$(ECO_HANDOFF)/$(DESIGN)_%.spef: $(ECO_HANDOFF)/$(DESIGN)_%.lib ;
 
 $(ECO_HANDOFF)/$(DESIGN).gds: $(ECO_BUILD)/final/final.gds
 	@mkdir -p $(@D)
@@ -118,8 +124,26 @@ $(ECO_HANDOFF)/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
 
+$(ECO_HANDOFF)/overlap.lef: flow/overlap.lef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_HANDOFF)/$(DESIGN)_notch.tcl: flow/open_notch.tcl
+	@mkdir -p $(@D)
+	cp $< $@
+
 # scan shift simulation of the revision's routed netlist through its chains
 eco-check-scan:
 	test -f $(ECO_BUILD)/final/final.v || { echo "no routed netlist of the revision: run make eco-layout"; exit 1; }
 	$(MAKE) --no-print-directory check-scan FINAL_NETLIST=$(ECO_BUILD)/final/final.v \
 		SCAN_CHAINS=$(ECO_BUILD)/netlist/chains.txt CHECKS_DIR=$(ECO_BUILD)/checks
+
+# worst paths of the revision on its final extraction
+# The routed revision is read as it stands, since its rules would redo the
+# revision on the base database whenever a flow script is newer.
+ECO_TIMING_SPEF ?= $(ECO_BUILD)/final/final_%.spef
+
+.PHONY: eco-timing-paths
+eco-timing-paths:
+	test -f $(ECO_BUILD)/final/final.odb || { echo "no routed revision: run make eco-layout"; exit 1; }
+	$(call worst_paths,$(ECO_BUILD)/final/final.odb,$(ECO_TIMING_SPEF),$(ECO_BUILD)/final/worst_paths.txt)

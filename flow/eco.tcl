@@ -33,10 +33,11 @@ route_in_detail $stage_dir
 
 # the last misses, on extracted wires
 # Slew and load were repaired with the new cells, so this round only sizes and
-# buffers for setup and hold, which keeps the count of new cells low. Its own
-# timing read 0.05 ns more setup slack than the final stage's, so it aims
-# that much higher.
-set routed_margin 0.07
+# buffers for setup and hold, which keeps the count of new cells low. Its
+# extraction counts the metal inside the cells, which the final timing's
+# extractor leaves out, so it reads about 0.15 ns less setup slack than the
+# final timing and needs no margin of its own.
+set routed_margin 0.02
 repair_on_extracted_wires $routed_margin 0.02 $rc_rules
 
 # cells added and moved, against the limit

@@ -40,9 +40,10 @@ foreach line [split $head "\n"] {
 }
 
 # outline as rectangles
-# The abstract writer's obstructions cover the notch, and the kit's technology
-# LEF has no overlap layer, so the L is drawn here as obstructions on li1 to
-# met4, with the bounding box as the macro size.
+# The abstract writer's obstructions cover the notch, so the L is drawn here as
+# obstructions on li1 to met4, with the bounding box as the macro size. The
+# outline itself goes on the project's overlap layer, since the kit's
+# technology LEF has none.
 set block [ord::get_db_block]
 set outline [$block getDieAreaPolygon]
 set corners [$outline getPoints]
@@ -118,6 +119,15 @@ foreach layer_name {li1 met1 met2 met3 met4} {
     append obstruction "      RECT  [join [lmap value $rect {format %.3f [expr {$value / double($db_units)}]}]] ;\n"
   }
 }
+
+# true outline
+set source [open $repo_dir/flow/overlap.lef]
+if {![regexp {LAYER\s+(\S+)\s+TYPE\s+OVERLAP\s*;} [read $source] -> overlap_layer]} {
+  error "no overlap layer in $repo_dir/flow/overlap.lef"
+}
+close $source
+set points [join [lmap point $corners {format "%.3f %.3f" [expr {[lindex $point 0] / double($db_units)}] [expr {[lindex $point 1] / double($db_units)}]}]]
+append obstruction "    LAYER $overlap_layer ;\n      POLYGON  $points ;\n"
 append obstruction "  END\nEND $design\n\nEND LIBRARY\n"
 
 set target [open $handoff_dir/$design.lef w]

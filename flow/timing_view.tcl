@@ -8,12 +8,7 @@ set_thread_count $threads
 # one corner a session
 # With several corners loaded, each model took the slow corner's
 # clock-to-output, which hides hold misses at the chip level.
-set rc_models {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min}
-if {![dict exists $rc_models $corner]} {
-  error "unknown corner $corner, expected one of [dict keys $rc_models]"
-}
 set cell_lib $kit_dir/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
-set corner_rules [file dirname $rc_rules]/rules.openrcx.sky130A.[dict get $rc_models $corner].calibre
 
 read_lef $tech_lef
 read_lef $cell_lef
@@ -26,9 +21,8 @@ foreach lib $sram_libs {
 }
 read_def $build_dir/final/final.def
 
-# parasitics
-extract_parasitics -ext_model_file $corner_rules
-write_spef $handoff_dir/${design}_$corner.spef
+# parasitics of the final timing
+file copy -force $build_dir/final/final_$corner.spef $handoff_dir/${design}_$corner.spef
 read_spef $handoff_dir/${design}_$corner.spef
 
 # constraints without port drivers

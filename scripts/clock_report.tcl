@@ -1,28 +1,29 @@
-source [file join [file dirname [info script]] .. flow settings.tcl]
+set repo_dir [file normalize [file join [file dirname [info script]] ..]]
+source [expr {[info exists ::env(FLOW_SETTINGS)] ? $::env(FLOW_SETTINGS) : "$repo_dir/flow/settings.tcl"}]
 set_thread_count $threads
 set design_db $::env(CHECK_DESIGN)
+set corner $::env(CHECK_CORNER)
 set parasitics [expr {[info exists ::env(CHECK_PARASITICS)] ? $::env(CHECK_PARASITICS) : "placement"}]
-set typical_lib $kit_dir/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+set parasitics [string map [list % $corner] $parasitics]
 
 read_db $design_db
 set block [ord::get_db_block]
 
-# libraries, modes and corners
-read_liberty $slow_lib
-read_liberty $typical_lib
-read_liberty $fast_lib
+# one corner, both modes
+# Every corner is reported from a session of its own, as sign-off times it, so
+# that each is read with its own parasitics.
+set cell_lib $kit_dir/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
+read_liberty $cell_lib
 foreach lib $sram_libs {
   read_liberty $lib
 }
-set corners [list ss $slow_lib tt $typical_lib ff $fast_lib]
+set corner_name [lindex [split $corner _] 0]
 set_mode shift
 set_mode func
 set scenes {}
 foreach mode {func shift} {
-  dict for {corner lib} $corners {
-    define_scene ${mode}_$corner -mode $mode -liberty [concat $lib $sram_libs]
-    lappend scenes ${mode}_$corner
-  }
+  define_scene ${mode}_$corner_name -mode $mode -liberty [concat $cell_lib $sram_libs]
+  lappend scenes ${mode}_$corner_name
 }
 set_extraction_rules_file $rc_rules
 if {$parasitics in {placement global_routing}} {
@@ -78,9 +79,14 @@ if {[dict size $clock_nets] == 0} {
 }
 
 set clock_pins {}
+set sram_pins {}
 dict for {net_name port} $clock_nets {
   foreach pin [[$block findNet $net_name] getITerms] {
-    dict set clock_pins [string map {\\ {}} "[[$pin getInst] getName]/[[$pin getMTerm] getName]"] $port
+    set name [string map {\\ {}} "[[$pin getInst] getName]/[[$pin getMTerm] getName]"]
+    dict set clock_pins $name $port
+    if {[[[$pin getInst] getMaster] isBlock]} {
+      dict set sram_pins $name 1
+    }
   }
 }
 
@@ -139,49 +145,45 @@ foreach scene $scenes {
   dict set sink_summary $scene [list $sinks {*}$worst_sink]
 }
 
-# latency and skew at the clock pins of registers and macros
-# Latency is read with the derates, early against late. Skew is read once
-# they are lifted, so that it is the spread of the tree itself.
-proc latency {clock scene} {
+# arrival and skew at the clock pins of registers and macros
+# Arrivals carry the derates, so the earliest is early and the latest late.
+# Skew and mean take each pin midway between its early and late arrival, which
+# is the spread of the tree itself.
+set arrivals {}
+foreach scene $scenes {
   set_mode [sta::scene_mode_name [sta::find_scene $scene]]
-  with_output_to_variable text [list report_clock_latency -clocks $clock -scenes $scene -digits 3]
-  foreach line [split $text \n] {
-    if {[regexp {^\s*([-0-9.]+)\s+([-0-9.]+)\s+latency\s*$} $line _ early late]} {
-      return [list $early $late]
+  foreach pin [all_registers -clock_pins] {
+    set name [get_full_name $pin]
+    with_output_to_variable text [list report_arrival -scene $scene -digits 4 $pin]
+    if {![regexp {\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $text _ clock early late]} {
+      puts "FAIL $scene: no clock arrival at $name"
+      incr failures
+      continue
     }
-  }
-  return {}
-}
-
-set latencies {}
-foreach scene $scenes {
-  foreach clock [get_clocks *] {
-    set name [get_name $clock]
-    dict set latencies $scene $name derated [latency $name $scene]
-  }
-}
-foreach mode {func shift} {
-  set_mode $mode
-  unset_timing_derate
-}
-foreach scene $scenes {
-  foreach name [dict keys [dict get $latencies $scene]] {
-    dict set latencies $scene $name plain [latency $name $scene]
+    set kind [expr {[dict exists $sram_pins $name] ? "sram" : "registers"}]
+    dict lappend arrivals [list $scene $clock $kind] [list $early $late [expr {($early + $late) / 2}] $name]
   }
 }
 
 puts ""
-puts [format "%-9s %-9s %8s %8s %8s" scene clock early_ns late_ns skew_ns]
+puts "clock arrival at $corner ($parasitics)"
+puts [format "%-9s %-9s %-9s %6s %9s %9s %9s %9s  %s" scene clock pins count earliest latest mean skew "latest pin"]
+set clocks [lsort -unique [lmap key [dict keys $arrivals] {lindex $key 1}]]
 foreach scene $scenes {
-  dict for {name times} [dict get $latencies $scene] {
-    if {[llength [dict get $times derated]] != 2 || [llength [dict get $times plain]] != 2} {
-      puts "FAIL $scene: no latency for $name"
-      incr failures
-      continue
+  foreach clock $clocks {
+    foreach kind {registers sram} {
+      if {![dict exists $arrivals [list $scene $clock $kind]]} {
+        continue
+      }
+      set pins [dict get $arrivals [list $scene $clock $kind]]
+      set earliest [tcl::mathfunc::min {*}[lmap entry $pins {lindex $entry 0}]]
+      set latest [tcl::mathfunc::max {*}[lmap entry $pins {lindex $entry 1}]]
+      set middles [lmap entry $pins {lindex $entry 2}]
+      set mean [expr {[tcl::mathop::+ {*}$middles] / [llength $middles]}]
+      set last [lindex [lsort -real -index 2 $pins] end]
+      puts [format "%-9s %-9s %-9s %6d %9.3f %9.3f %9.3f %9.3f  %s" $scene $clock $kind [llength $pins] \
+        $earliest $latest $mean [expr {[lindex $last 2] - [tcl::mathfunc::min {*}$middles]}] [lindex $last 3]]
     }
-    lassign [dict get $times derated] early late
-    lassign [dict get $times plain] plain_early plain_late
-    puts [format "%-9s %-9s %8.3f %8.3f %8.3f" $scene $name $early $late [expr {$plain_late - $plain_early}]]
   }
 }
 
