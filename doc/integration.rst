@@ -7,8 +7,7 @@ modes. ``make`` builds all of them from the repository, for the base
 revision into ``build/blstm_enc/handoff`` and for the end-of-utterance
 revision into ``build/eco/handoff``. Both revisions have the same outline,
 pins, grid and clock tree, so either can replace the other at the top without
-a change there; the end-of-utterance revision reads ``s_axis_tlast``, which
-the base revision leaves unread.
+a change there.
 
 Views
 -----
@@ -24,33 +23,122 @@ Views
      - the block with the kit cells and the SRAM layouts merged
    * - LEF
      - ``blstm_enc.lef``
-     - the bounding box as the macro size, with the L drawn by obstructions on li1 to met4 because the kit's technology LEF has no overlap layer (the chip can route through the notch but cannot place cells there), pins cut out of the obstructions by the layer spacing, and the supply pins where the chip's met5 straps cross the met4 straps
+     - the bounding box as the macro size, the L as a polygon on the layer ``OVERLAP`` and as obstructions on li1 to met4, pins cut out of the obstructions by the layer spacing, and the supply pins where the chip's met5 straps cross the met4 straps
+   * - overlap layer
+     - ``overlap.lef``
+     - the definition of the layer ``OVERLAP``, read after the kit's technology LEF as a technology LEF
+   * - notch step
+     - ``blstm_enc_notch.tcl``
+     - the procedure ``open_notch``, which opens the notch to the chip's placement
    * - Liberty
      - ``blstm_enc_<corner>.lib``
-     - one timing model per corner (ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95) in functional mode, written from the routed block and that corner's parasitics, with the clock tree in its arcs and no driving cell on the ports
+     - one timing model per corner, functional mode only (see Timing models)
    * - netlist
      - ``blstm_enc.v``
      - Verilog of the routed block with scan, without tap, decap and fill cells
    * - SPEF
      - ``blstm_enc_<corner>.spef``
-     - parasitics per corner, extracted with the kit's maximum, nominal and minimum RC rules for the slow, typical and fast corner
+     - parasitics per corner, extracted by OpenROAD's extractor with the kit's maximum, nominal and minimum RC rules for the slow, typical and fast corner, the same extraction that the block was signed off with
    * - SDC
      - ``blstm_enc_func.sdc``, ``blstm_enc_shift.sdc``
      - the constraints of both modes, as in ``constraints/``
 
-The SRAM macros have a typical-only Liberty view. Every figure that rests on
-it, SRAM timing and the SRAM share of power and drop, is an estimate, and the
-block's timing models carry the 10% derate that the constraints give those
-macros.
-
-Clocks and resets
+Placing the block
 -----------------
+
+The notch is open to the chip's cells. The abstract gives the block's true
+outline on the overlap layer, as LEF provides for a rectilinear block, but
+the layout tool's placers take a placed block's bounding box and ignore that
+outline. The chip therefore reads ``overlap.lef`` as a technology LEF after
+the kit's, places the block as a fixed macro, and calls ``open_notch`` with
+the block's instance and a halo before it inserts taps or cuts rows. The
+procedure cuts the rows to the outline grown by the halo, covers the same
+rectangles with hard placement blockages, and marks the block's master as a
+cover macro, which the placers skip. It must be called again on a design read
+back from DEF, because DEF does not keep the macro's class. With a halo of
+5 um, the margin that the block keeps inside its own outline, the notch holds
+346 rows, and a front end of 350 cells is placed there with no placement fault
+(``make check-abstract``, run record Notch abstract).
+
+Not tried: a trial route from the notch left spacing faults and shorts at the
+block's pins on the notch edge, which were not pursued, and the chip's power
+grid over a block marked as a cover macro, clock tree synthesis, timing
+repair and filler insertion in the notch were not run.
+
+Timing models
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - corner
+     - mode
+     - written from
+   * - ``blstm_enc_ss_100C_1v60.lib``
+     - ss, 1.60 V, 100 C, maximum RC
+     - functional
+     - ``blstm_enc_func.sdc`` without its ``set_driving_cell`` lines
+   * - ``blstm_enc_tt_025C_1v80.lib``
+     - tt, 1.80 V, 25 C, nominal RC
+     - functional
+     - the same
+   * - ``blstm_enc_ff_n40C_1v95.lib``
+     - ff, 1.95 V, -40 C, minimum RC
+     - functional
+     - the same
+
+Each model is written in a session with only its own corner loaded, from the
+routed block and that corner's SPEF, with the clock tree in its arcs. The
+driving cells are left out because the model writer would count them into
+every arc. Scan shift has no model. The top times shift through the block's
+netlist and SPEF of each corner with ``blstm_enc_shift.sdc``, flat or with the
+netlist and SPEF read as a hierarchy (``read_spef -path``).
+
+Clocks
+------
 
 ``clk_core`` (9.62 ns) and ``clk_reg`` (40 ns) are asynchronous and enter on
 the west edge. The top must not time paths between them beyond the block's
-own ``set_max_delay`` of one core period. Both resets are asserted
-asynchronously and released inside the block, and each must be held low for
-at least 160 ns with both clocks running.
+own ``set_max_delay`` of one core period. The table gives the insertion delay
+from each clock pin to the block's registers and SRAM clock pins in functional
+mode on the signed-off layout, as the mean over the sinks and the range from
+the earliest to the latest, with 5% OCV. Shift mode arrives 0.01 to 0.05 ns
+later with the same range.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock pin
+     - sinks
+     - ss mean (spread)
+     - tt mean (spread)
+     - ff mean (spread)
+   * - ``clk_core``
+     - 17,615 registers
+     - 6.22 ns (5.76 to 6.81)
+     - 3.55 ns (3.24 to 3.88)
+     - 2.43 ns (2.19 to 2.65)
+   * - ``clk_core``
+     - 26 SRAM clock pins
+     - 6.50 ns (5.96 to 7.11)
+     - 3.68 ns (3.37 to 4.07)
+     - 2.50 ns (2.29 to 2.76)
+   * - ``clk_reg``
+     - 90 registers
+     - 1.28 ns (1.20 to 1.35)
+     - 0.73 ns (0.67 to 0.78)
+     - 0.50 ns (0.46 to 0.54)
+
+The port budgets count from the mean arrival at the registers, not from the
+clock pin. An input delay of 3.9 ns therefore means that the top's data must
+reach the pin 3.9 ns after the clock edge as the block's registers see it,
+which is the edge at the clock pin plus the mean insertion delay above. The
+delivered SDC files take that arrival from the sign-off command's helper
+(``at_mean_arrival``), which the top must replace with its own clock arrival
+at the block. The timing models carry the insertion delay in their arcs, so a
+top that times the block through its model needs no more than its own clock
+arrival at the block's clock pins.
 
 Port budgets
 ------------
@@ -60,50 +148,114 @@ Port budgets
 
    * - ports
      - clock
-     - input and output delay outside the block
+     - delay outside the block, in and out
+     - driver of the inputs
+     - load on the outputs
    * - ``s_axis_*``
      - ``clk_core``
      - 3.9 ns
+     - ``sky130_fd_sc_hd__buf_4``
+     - 10 fF (``s_axis_tready``)
    * - ``m_axis_*``
      - ``clk_core``
      - 4.8 ns
+     - ``sky130_fd_sc_hd__buf_4`` (``m_axis_tready``)
+     - 20 fF
    * - ``reg_*``
      - ``clk_reg``
      - 22 ns
-   * - ``scan_*``, in shift mode
-     - either, 40 ns
-     - 20 ns
+     - ``sky130_fd_sc_hd__buf_2``
+     - 10 fF
+   * - ``scan_in``, ``scan_out``
+     - chains 0 to 14 ``clk_core``, chain 15 ``clk_reg``
+     - 4.8 ns
+     - ``sky130_fd_sc_hd__buf_4``
+     - 10 fF
 
-Budgets count from the mean clock arrival at the block's registers, so the
-top's clock tree must bring both clocks to the block's clock pins with the
-insertion delay the timing model states. The delivered SDC files take that
-arrival from the sign-off command's helper (``at_mean_arrival``), which the
-top must replace with its own clock arrival at the block.
+In shift mode every port has 20 ns of its 40 ns period outside the block,
+with ``sky130_fd_sc_hd__buf_2`` driving the inputs and 10 fF on the outputs.
+The minimum input and output delay is 0 ns on every port. Both resets are
+bounded like crossings, by one core period from the pin.
+
+Resets
+------
+
+Both resets are asserted asynchronously and released through two-flop
+synchronizers inside the block. Each must be held low for at least 160 ns
+with both clocks running, and they may be asserted alone or together at any
+time. ``rst_core_n`` alone clears the encoder and its registers and keeps the
+weights and biases in the SRAMs. ``rst_reg_n`` alone clears only the register
+port's handshake. The chapter Interface, section Resets, gives what each
+reset does at the ports and the first cycle at which each side takes an access
+after it.
 
 Power
 -----
 
-The block's grid ends on met4 straps (1.6 um wide, 54.4 um pitch, vertical).
-The chip's met5 straps are assumed horizontal, 3.1 um wide, every 180 um from
-y = 90 um in block coordinates, with vias at every crossing. The block's
-supply pins are exactly those crossings, so the chip grid must keep that pitch
-and offset over the block. The block's static drop was judged with its feed
-points there, and the chip's own drop adds to it, so the top's budget must
-leave room for the block's share. Nothing of the block is on met5, and met5 may pass over the
-whole block.
+The supply pins are ``vccd1`` and ``vssd1``. The block's grid ends on met4
+straps (1.6 um wide, 54.4 um pitch, vertical), and nothing of the block is on
+met5, which may pass over the whole block. The chip's met5 straps are assumed
+horizontal, 3.1 um wide, every 180 um from y = 90 um in block coordinates,
+with vias at every crossing, and the LEF's supply pins are exactly those
+crossings. The static drop of 0.23% at 327 mW was judged with the block fed
+there, so it holds only for that grid: the chip must keep that pitch, offset
+and width over the block. The chip's own drop adds to the block's, so the
+top's budget must leave room for the block's share.
 
 Scan
 ----
 
-The block has 16 scan chains, 15 on ``clk_core`` and one on ``clk_reg``, with
-muxed-D flops. In shift mode ``scan_en`` and ``scan_mode`` are 1 and both
-clocks run at 40 ns. In functional mode both must be 0.
+.. list-table::
+   :header-rows: 1
 
-Base and ECO revisions
-----------------------
+   * - chains
+     - ports
+     - clock
+     - length, base revision
+     - length, end-of-utterance revision
+   * - 0
+     - ``scan_in[0]``, ``scan_out[0]``
+     - ``clk_core``
+     - 1,174
+     - 1,179
+   * - 1 to 14
+     - ``scan_in[n]``, ``scan_out[n]``
+     - ``clk_core``
+     - 1,174 or 1,175
+     - as base
+   * - 15
+     - ``scan_in[15]``, ``scan_out[15]``
+     - ``clk_reg``
+     - 90
+     - 90
+
+The flops are muxed-D with no lockup latch, since no chain mixes clocks. In
+shift mode the tester drives ``scan_en`` and ``scan_mode`` to 1, runs both
+clocks at 40 ns and holds both resets high, and every clock gate passes the
+clock. ``scan_mode`` also takes the resets from the pins past their
+synchronizers. In functional mode both must be tied or driven to 0.
+``make check-scan`` shifts a pattern through every chain of the routed
+netlist, and ``build/blstm_enc/stitch/chains.txt`` lists each chain's flops
+in order.
+
+End-of-utterance revision
+-------------------------
 
 The base revision ignores ``s_axis_tlast``: the front end pads each utterance
 with zero frames to a whole number of chunks plus 12, and the host restarts
-the stream after its last output frame. The ECO revision reads the mark, ends
-the utterance at the marked frame and needs neither padding nor a host
-restart. Macros, pins, grid and clock tree are the same in both.
+the stream after its last output frame. The end-of-utterance revision reads
+the mark, ends the utterance at the marked frame, emits only the frames
+received and needs neither padding nor a host restart. It awaits the front-end
+owner's approval of that marking. Its ports, outline, pins, grid and clock
+tree are those of the base revision, so either revision replaces the other
+without a change at the top. A front end that marks no frame sees the base
+revision's behaviour from both.
+
+Estimates
+---------
+
+The SRAM macros have a typical-only Liberty view. Every figure that rests on
+it is an estimate: the SRAM read and write path slacks, the SRAM clock pin
+arrivals, the SRAM share of power (3 mW each, from the specification) and of
+the static drop. The block's timing models carry the 10% derate that the
+constraints give those macros.

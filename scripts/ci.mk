@@ -28,7 +28,7 @@ ci-flow: final
 ci-early: $(BUILD)/place/place.def
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place/place.def --out $(CI_OUT)/ci_early
 
-ci-floorplan: check-floorplan check-floorplan-selftest
+ci-floorplan: check-floorplan check-floorplan-selftest check-abstract check-abstract-selftest
 
 ci-netlist: equiv-final check-scan check-xprop
 
