@@ -362,7 +362,7 @@ their side pins. Coordinates below are lower-left corners in um.
      - forward port 0 read data and address registers
    * - lane band
      - y 501.5 to 893.5
-     - lanes, forward in the lower half and reverse in the upper half
+     - lanes, placed without fences: the forward lanes take the western two thirds, the reverse lanes the rest
    * - reverse row, R0
      - y 893.5, same x
      - ``u_rev.u_bank[0:3]``
@@ -371,10 +371,10 @@ their side pins. Coordinates below are lower-left corners in um.
      - reverse port 1 and row A port 1 registers
    * - spine
      - x 2219 to 2519, below y 1400
-     - operand registers, broadcast roots, bank address generators, output streamer, lanes; output pins below it
+     - operand registers, broadcast roots, bank address generators, output streamer, reverse lanes; output pins below it
    * - east region
      - x 3202 to 3420, below y 1400
-     - lanes of bank 3
+     - reverse lanes
    * - northwest row A, MX
      - y 1400, ``u_param`` x 50, ``u_ring_mic`` x 590, ``u_ring_pen`` x 1333
      - port 0 up, port 1 down
