@@ -181,7 +181,11 @@ stream on all eight beats and ``m_axis_tlast`` is high on beat 7 only.
 A frame's eight beats leave without another frame's beat between them, but
 ``m_axis_tvalid`` may drop between beats. The handshake follows AXI4-Stream:
 once ``m_axis_tvalid`` is high, data, user and last stay until the beat is
-taken.
+taken. While ``m_axis_tvalid`` is low, ``m_axis_tdata``, ``m_axis_tuser`` and
+``m_axis_tlast`` keep the values of the beat last taken. A core reset clears
+``m_axis_tuser`` and ``m_axis_tlast`` from its assertion and leaves
+``m_axis_tdata`` as it was, which is undefined until the first beat after
+power-up.
 
 The frames of one stream leave in frame order, frames ``24n`` to ``24n+23``
 once reverse pass ``n`` of that stream has ended. The order between the two
@@ -199,6 +203,25 @@ one cycle, and ``reg_rdata`` holds the read data in that cycle (zero for a
 write). ``reg_req`` may stay high to start the next access at the edge after
 the end. Without a reset in between, ``reg_ack`` comes at most 16 ``clk_reg``
 cycles after the start. ``reg_rdata`` is zero outside ``reg_ack``.
+
+At the specified clock periods, four ``clk_core`` cycles fit in one
+``clk_reg`` cycle, and an access that starts at ``clk_reg`` edge ``n`` ends at
+the edge given below. This holds for an access that starts at the edge after
+the previous one ends as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - access
+     - ``reg_ack`` high at ``clk_reg`` edge
+   * - write, read of ``CTRL``, ``STATUS`` or an unmapped address, ``WEIGHT`` or ``PARAM`` read refused while busy
+     - ``n + 5``
+   * - ``WEIGHT`` or ``PARAM`` read performed
+     - ``n + 6`` or ``n + 7``, by the phase of the two clocks
+
+These are the times of the RTL and its netlists. In silicon a synchronizer
+that samples its input as it changes can take one edge more, so a host
+relies on the 16-cycle bound.
 
 Register map
 ~~~~~~~~~~~~
@@ -368,7 +391,7 @@ asserted alone or together, at any time.
 ``rst_core_n`` alone clears all core state: ``CTRL.ENABLE`` is 0, the rings
 and output buffers are empty, frame numbering starts at 0, ``STATUS`` errors
 are clear, and after release a restart of both streams runs and clears the
-forward state. It takes under 100 ``clk_core`` cycles. ``s_axis_tready`` and ``m_axis_tvalid`` are low from the assertion. The
+forward state. ``s_axis_tready`` and ``m_axis_tvalid`` are low from the assertion. The
 memory macros are deselected at the first ``clk_core`` edge in reset, and
 their address, data and enable pins change only at clock edges, so stored
 weights and biases survive. A register access that is open when ``rst_core_n``
@@ -383,9 +406,33 @@ a core reset therefore sees ``CTRL`` at 0 and ``STATUS.BUSY`` at 0.
 ``rst_reg_n`` alone clears the register port's handshake: ``reg_ack`` and
 ``reg_rdata`` are low and no access is open. The encoder and ``CTRL`` are not
 affected. A write that is open when ``rst_reg_n`` falls is performed exactly
-once, with its own address and data, or not at all. After release, the first
-access starts as usual and waits, if need be, until the core side has
-finished the old one.
+once, with its own address and data, or not at all. Within the minimum reset
+time the core side finishes the access that the reset cut.
+
+First access after a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After a reset the register port starts no access before the edge given
+below. The rising edges of each clock are numbered from the release, edge 1
+being the first after the reset pin rises. The core leaves reset at
+``clk_core`` edge 2 and ends the restart of both streams at edge 63.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset released
+     - first ``clk_reg`` edge at which an access can start
+   * - ``rst_reg_n`` alone
+     - edge 5
+   * - ``rst_core_n`` alone
+     - the third ``clk_reg`` edge after ``clk_core`` edge 63
+   * - both
+     - the later of the two
+
+A request that is high at that edge starts there, and one raised later starts
+at the first edge as usual. Either then ends as the table of access times
+gives. A reset pin that rises at a clock edge, or a ``clk_core`` edge 63 that
+meets a ``clk_reg`` edge, can move the first edge by one.
 
 Scan
 ----

@@ -279,6 +279,8 @@ def case_eco(rng):
     biases = random_biases(rng, 16384)
     pen = utterance(rng, PEN, 30) + utterance(rng, PEN, 13) + utterance(rng, PEN, 48)
     mic = utterance(rng, MIC, 13) + utterance(rng, MIC, 48) + utterance(rng, MIC, 30)
+    # a one-frame utterance last, so that its one-step pass starts with the reverse lanes idle
+    pen += utterance(rng, PEN, 1)
     return weights, {"params": biases}, interleave(pen, mic)
 
 

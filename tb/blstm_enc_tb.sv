@@ -9,6 +9,11 @@ module blstm_enc_tb;
   localparam real FRAME_CYCLES_GOAL = 400.0;
   localparam int WORKLOAD_PASSES = 6;
   localparam int ACK_CYCLES = 16;
+  localparam int ACCESS_CYCLES = 5;
+  localparam int MEMORY_READ_CYCLES = 7;
+  localparam int PORT_RESET_EDGES = 5;
+  localparam int CORE_UP_EDGES = 63;
+  localparam int CORE_UP_PORT_EDGES = 3;
   localparam int RESTART_CYCLES = 100;
   localparam int SYNC_EDGES = 3;
   localparam real RESET_NS = 160.0;
@@ -107,6 +112,8 @@ module blstm_enc_tb;
   longint core_cycle = 0;
   longint reg_cycle = 0;
   real reg_rise_ns = -1000.0;
+  real core_rise_ns = -1000.0;
+  longint period_change_cycle = 0;
   longint progress = 0;
 
   // clocks
@@ -114,18 +121,25 @@ module blstm_enc_tb;
     void'($value$plusargs("period_ns=%f", core_period_ns));
     forever begin
       #(core_period_ns / 2.0);
-      if (!clk_core) core_cycle++;
+      if (!clk_core) begin
+        core_cycle++;
+        core_rise_ns = $realtime;
+      end
       clk_core = !clk_core;
     end
   end
 
   initial begin
+    real period;
     #1.7;
+    period = reg_period_ns;
     forever begin
       #(reg_period_ns / 2.0);
       if (!clk_reg) begin
         reg_cycle++;
         reg_rise_ns = $realtime;
+        if (reg_period_ns != period) period_change_cycle = reg_cycle;
+        period = reg_period_ns;
       end
       clk_reg = !clk_reg;
     end
@@ -348,6 +362,7 @@ module blstm_enc_tb;
   bit reg_ack_cut_at_edge = 1'b0;
   bit reg_ack_kept = 1'b0;
   bit reg_ack_held = 1'b0;
+  bit reg_open_memory_read = 1'b0;
   longint reg_start = 0;
   longint reg_deadline = 0;
   longint core_fall_cycle = -1000;
@@ -388,9 +403,89 @@ module blstm_enc_tb;
     return since < 0.001 || reg_period_ns - since < 0.001;
   endfunction
 
+  function automatic bit at_core_edge();
+    real since;
+    since = $realtime - core_rise_ns;
+    return since < 0.001 || core_period_ns - since < 0.001;
+  endfunction
+
+  // first clk_reg edge at which the port can take an access after each reset. A reset that rises at a clock edge,
+  // or a core that comes up at a clk_reg edge, may move it by one.
+  longint port_free_cycle = 0;
+  longint core_free_cycle = 0;
+  longint core_release_cycle = 0;
+  bit core_free_known = 1'b1;
+  bit port_free_unsure = 1'b0;
+  bit core_free_unsure = 1'b0;
+  int timed_count = 0;
+  int timed_core_count = 0;
+  int timed_port_count = 0;
+
+  always @(posedge rst_reg_n) begin
+    port_free_cycle = reg_cycle + PORT_RESET_EDGES;
+    port_free_unsure = at_reg_edge();
+  end
+
+  always @(posedge rst_core_n) begin
+    core_release_cycle = core_cycle;
+    core_free_unsure = at_core_edge();
+  end
+
+  always @(posedge clk_core) begin
+    if (!core_free_known && rst_core_n && core_cycle == core_release_cycle + CORE_UP_EDGES) begin
+      core_free_cycle = reg_cycle + CORE_UP_PORT_EDGES;
+      core_free_known = 1'b1;
+      if (at_reg_edge()) core_free_unsure = 1'b1;
+    end
+  end
+
+  function automatic bit exact_periods();
+    return reg_period_ns > 39.6 && reg_period_ns < 40.4 && core_period_ns > 9.52 && core_period_ns < 9.72;
+  endfunction
+
+  // reg_ack of an access that no reset cut, at exactly its cycle
+  function automatic void check_access_time();
+    longint start;
+    longint expected;
+    bit unsure;
+    bit refused;
+    string note;
+    if (!core_free_known) begin
+      fail("reg_ack for an access that was not cut, before the core came up from its reset");
+      return;
+    end
+    start = reg_start;
+    unsure = 1'b0;
+    note = "";
+    timed_count++;
+    if (core_free_cycle >= start && core_free_cycle >= port_free_cycle) begin
+      start = core_free_cycle;
+      unsure = core_free_unsure || (start == port_free_cycle && port_free_unsure);
+      note = ", held over a core reset";
+      timed_core_count++;
+    end else if (port_free_cycle >= start) begin
+      start = port_free_cycle;
+      unsure = port_free_unsure;
+      note = ", held over a register port reset";
+      timed_port_count++;
+    end
+    // a memory read that is performed ends one edge later when the core side's extra cycles cross a clk_reg edge,
+    // and one that is refused returns zero as fast as a write
+    refused = reg_open_memory_read && reg_rdata == '0;
+    expected = start + (reg_open_memory_read ? MEMORY_READ_CYCLES : ACCESS_CYCLES);
+    if (reg_cycle == expected) return;
+    if (reg_open_memory_read && reg_cycle == expected - 1) return;
+    if (refused && reg_cycle == start + ACCESS_CYCLES) return;
+    if (unsure && (reg_cycle == expected + 1 || reg_cycle == expected - 1)) return;
+    fail($sformatf("reg_ack came at clk_reg edge %0d, expected %0d (request seen at %0d%s)", reg_cycle, expected,
+                   reg_start, note));
+  endfunction
+
   // an access open at the fall of rst_core_n is cut, unless its registered reg_ack has already risen, and one not
   // yet started waits for the restart. A fall at the very clk_reg edge that raises reg_ack may go either way.
   always @(negedge rst_core_n) begin
+    core_free_known = 1'b0;
+    core_free_unsure = 1'b0;
     core_fall_cycle = reg_cycle;
     if (reg_open && !reg_held) begin
       if (at_reg_edge()) begin
@@ -420,6 +515,7 @@ module blstm_enc_tb;
     reg_held = core_holding();
     reg_start = reg_cycle;
     reg_open_write = reg_we;
+    reg_open_memory_read = !reg_we && reg_addr < CTRL_ADDRESS;
     reg_deadline = reg_cycle + ACK_CYCLES;
     // the first access after a port reset may wait for the core side to finish the one that the reset cut
     if (reg_cycle <= port_rise_cycle + ACK_CYCLES) reg_deadline = port_rise_cycle + SYNC_EDGES + 2 * ACK_CYCLES;
@@ -449,6 +545,9 @@ module blstm_enc_tb;
           if (reg_cut && reg_rdata != '0) begin
             fail($sformatf("reg_rdata is %h in the reg_ack of an access open when rst_core_n fell %0d clk_reg cycles before",
                            reg_rdata, reg_cycle - core_fall_cycle));
+          end
+          if (exact_periods() && !reg_cut && !reg_cut_at_edge && !reg_kept && reg_start > period_change_cycle + 2) begin
+            check_access_time();
           end
 
           // the limits in clk_reg cycles hold at the specified period, and not with the faster load clock
@@ -680,6 +779,10 @@ module blstm_enc_tb;
   logic [63:0] out_held_data = '0;
   logic out_held_user = 1'b0;
   logic out_held_last = 1'b0;
+  logic [63:0] out_taken_data = '0;
+  logic out_taken_user = 1'b0;
+  logic out_taken_last = 1'b0;
+  bit out_taken_known = 1'b0;
   longint out_first_cycle = 0;
   longint pass_cycle [0:PASSES-1];
   int pass_total = 0;
@@ -782,8 +885,25 @@ module blstm_enc_tb;
         if (m_axis_tvalid !== 1'b0) fail("m_axis_tvalid is high in core reset");
         out_beat = 0;
         out_held = 1'b0;
+        out_taken_user = 1'b0;
+        out_taken_last = 1'b0;
       end else begin
         if ($isunknown(m_axis_tvalid)) fail("m_axis_tvalid is unknown");
+      end
+
+      // between beats the port shows the beat last taken, with user and last cleared by a core reset
+      if (m_axis_tvalid !== 1'b1) begin
+        if (m_axis_tuser !== out_taken_user || m_axis_tlast !== out_taken_last) begin
+          fail($sformatf("m_axis_tuser and m_axis_tlast are %b%b with m_axis_tvalid low, expected %b%b", m_axis_tuser,
+                         m_axis_tlast, out_taken_user, out_taken_last));
+        end
+        if (out_taken_known && m_axis_tdata !== out_taken_data) begin
+          fail($sformatf("m_axis_tdata is %h with m_axis_tvalid low, the beat last taken was %h", m_axis_tdata,
+                         out_taken_data));
+        end
+      end
+
+      if (rst_core_n) begin
         if (out_held) begin
           if (!m_axis_tvalid) fail("m_axis_tvalid fell before the beat was taken");
           if (m_axis_tdata !== out_held_data || m_axis_tuser !== out_held_user || m_axis_tlast !== out_held_last) begin
@@ -801,6 +921,10 @@ module blstm_enc_tb;
           end
           if (m_axis_tready) begin
             progress++;
+            out_taken_data = m_axis_tdata;
+            out_taken_user = m_axis_tuser;
+            out_taken_last = m_axis_tlast;
+            out_taken_known = 1'b1;
             if (out_beat == 0) out_stream = m_axis_tuser;
             out_beats[out_beat] = m_axis_tdata;
             out_beat++;
@@ -1627,6 +1751,14 @@ module blstm_enc_tb;
     if (reg_ack_worst > 0) begin
       $display("register port: worst reg_ack %0d clk_reg cycles after the start at 40 ns (limit %0d)", reg_ack_worst,
                ACK_CYCLES);
+    end
+    if (timed_count > 0) begin
+      $display("register port: %0d accesses timed to their edge, %0d held over a core reset and %0d over a port reset",
+               timed_count, timed_core_count, timed_port_count);
+    end
+    if ((test_name == "reset_core" || test_name == "reset_both" || test_name == "reset_sweep")
+        && (timed_core_count == 0 || timed_port_count == 0)) begin
+      fail("no access held over a core reset or over a register port reset was timed");
     end
     if (!failed) $display("BENCH PASS");
     $finish;
