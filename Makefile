@@ -347,8 +347,8 @@ signoff:
 	rm -rf $(BUILD) $(ECO_BUILD)
 	$(MAKE) all
 	@failed=0; \
-	signoff run signoff/$(DESIGN).toml -j 6 || failed=1; \
-	signoff run signoff/$(DESIGN)_eco.toml -j 6 || failed=1; \
+	signoff run signoff/$(DESIGN).toml -j 6 --record || failed=1; \
+	signoff run signoff/$(DESIGN)_eco.toml -j 6 --record || failed=1; \
 	$(MAKE) equiv-final equiv-eco check-scan eco-check-scan check-xprop check-floorplan check-abstract \
 		timing-paths eco-timing-paths || failed=1; \
 	exit $$failed

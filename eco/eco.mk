@@ -13,7 +13,7 @@ ECO_BENCH_FILES := tb/sram_models.sv tb/blstm_enc_tb.sv
 
 .PHONY: eco-rtl eco-bench eco-synth eco-layout eco-handoff eco-check-scan eco
 
-eco: eco-bench eco-layout eco-handoff
+eco: eco-bench eco-layout eco-handoff $(ECO_BUILD)/design.json
 
 # synthesis of the patched copy with the base revision's script and constraints
 ECO_SYNTH_DIR := $(ECO_BUILD)/synth
