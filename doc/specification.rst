@@ -530,5 +530,5 @@ sign-off run ``signoff-3`` counted them (figure ``synth_cells``). The early
 estimate of about 85,000 cells assumed 1,200 cells a lane. A lane takes about 1,450, mainly in the cell update, and every lane
 keeps its bias, accumulator, gate values and cell state in flops. Sixteen
 lanes would give about half the count but miss the throughput, so the size
-stands at 32 lanes. The end-of-utterance revision adds 267 cells to the
-base layout (run ``eco-1``).
+stands at 32 lanes. The end-of-utterance revision adds 252 cells to the
+base layout and moves 13 (run record Final timing).

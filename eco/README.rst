@@ -104,7 +104,11 @@ Make targets
      - Synthesizes the patched copy into ``build/eco/synth/``.
    * - ``eco-layout``
      - The revision's netlist and the script on the routed base database,
-       then extraction and GDS in ``build/eco/final/``.
+       then GDS, extraction per corner and timing per corner and mode in
+       ``build/eco/final/``.
+   * - ``eco-timing-paths``
+     - The three worst setup and hold paths with their floorplan regions,
+       in ``build/eco/final/worst_paths.txt``.
    * - ``eco-handoff``
      - GDS, LEF, netlist, constraints, and timing models and parasitics at
        three corners in ``build/eco/handoff/``.
@@ -112,7 +116,8 @@ Make targets
      - The scan shift simulation of the routed netlist through the
        revision's chains, which ``flow/eco_netlist.tcl`` lists.
    * - ``eco``
-     - The bench runs, the layout and the hand-off views.
+     - The bench runs, the layout, the hand-off views and the design
+       description that the sign-off configuration reads.
 
 The revision's sign-off configuration is ``signoff/blstm_enc_eco.toml``, with
 the base limits, a ``[frozen]`` table on the base layout and a goal of at
