@@ -22,3 +22,5 @@ route-9,a261ae3,route,,0.0,,2004,0,,outline_freeze.rst
 signoff-3,a261ae3,signoff,0.328,0.0,0.092,2004,0,1418404,signoff_3.rst
 eco-1,0c5a90d,signoff,0.250,0.0,0.092,,0,1419828,eco_1.rst
 signoff-4,6425a40,signoff,0.328,0.0,0.092,2004,0,1418404,signoff_3.rst
+signoff-5,1df3235,signoff,0.328,0.0,0.092,2004,0,1418404,signoff_5.rst
+eco-2,1df3235,signoff,0.233,0.0,0.046,,0,1419768,signoff_5.rst

@@ -18,17 +18,17 @@ blstm_enc,wire_length_um,7.51567e+06
 blstm_enc-eco,bench_frame_cycles,391.5
 blstm_enc-eco,bench_steady_from_ns,545194
 blstm_enc-eco,bench_steady_to_ns,997142
-blstm_enc-eco,cell_area_um2,1.41983e+06
+blstm_enc-eco,cell_area_um2,1.41977e+06
 blstm_enc-eco,core_area_um2,7.97555e+06
 blstm_enc-eco,die_area_um2,8.037e+06
-blstm_enc-eco,eco_cells,281
+blstm_enc-eco,eco_cells,265
 blstm_enc-eco,excepted_endpoints,2758
 blstm_enc-eco,exceptions,16
-blstm_enc-eco,hold_slack_ns,0.092023
+blstm_enc-eco,hold_slack_ns,0.045517
 blstm_enc-eco,max_delays_ns,9.62
 blstm_enc-eco,period_ns,9.62
 blstm_enc-eco,power_mw,327.375
-blstm_enc-eco,setup_slack_ns,0.250017
+blstm_enc-eco,setup_slack_ns,0.232523
 blstm_enc-eco,synth_cells,102326
 blstm_enc-eco,timed_endpoints,88446
-blstm_enc-eco,wire_length_um,7.53868e+06
+blstm_enc-eco,wire_length_um,7.5385e+06
