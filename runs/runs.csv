@@ -22,6 +22,8 @@ route-9,a261ae3,route,,0.0,,2004,0,,outline_freeze.rst
 signoff-3,a261ae3,signoff,0.328,0.0,0.092,2004,0,1418404,signoff_3.rst
 eco-1,0c5a90d,signoff,0.250,0.0,0.092,,0,1419828,eco_1.rst
 signoff-4,6425a40,signoff,0.328,0.0,0.092,2004,0,1418404,signoff_3.rst
+eco-quick-1,d0eaca6,signoff --only (failed: no design description),,,,,,,signoff_5.rst
+eco-quick-2,d0eaca6,signoff --only,0.233,0.0,0.046,,,,signoff_5.rst
 signoff-5,1df3235,signoff,0.328,0.0,0.092,2004,0,1418404,signoff_5.rst
 eco-2,1df3235,signoff,0.233,0.0,0.046,,0,1419768,signoff_5.rst
 release-base,1df3235,release,0.328,0.0,0.092,2004,0,1418404,release_1.rst

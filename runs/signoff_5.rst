@@ -26,6 +26,20 @@ the scan shift through all 16 chains of both netlists, the four-state reset
 simulation of the synthesized and routed netlists, the floorplan check and
 the abstract check passed.
 
+Dry run
+-------
+
+Before it, ``make all`` ran in a clean clone of commit d0eaca6 (22 minutes)
+and reproduced the base route and the revision's route byte for byte. The
+revision's ``signoff run --only slack,clocks,electrical,frozen,goals`` on that
+build (``eco-quick-1``) then failed every check with ``there is no file
+build/eco/design.json``: ``make all`` did not build the revision's design
+description, which only ``make eco-rtl`` had made in the working build. The
+``eco`` target now builds it (commit 1df3235). The rerun
+(``eco-quick-2``, without ``goals``, whose figures come from other checks)
+passed slack, clocks, electrical and frozen, with setup +0.2325 ns and hold
++0.0455 ns, 1 ps from the flow's final timing.
+
 Figures
 -------
 
