@@ -18,7 +18,8 @@ SCAN_BREAK_CHAIN ?= 0
 XPROP_TIE_INSTANCE ?= u_axis_in.count[0]
 XPROP_TIE_PIN ?= RESET_B
 
-.PHONY: check-scan check-scan-selftest check-xprop check-xprop-selftest equiv-synth equiv-final equiv-eco
+.PHONY: check-scan check-scan-selftest check-xprop check-xprop-selftest equiv-synth equiv-final equiv-eco \
+	equiv-spares-selftest
 
 define need_layout
 	@test -n "$(FINAL_NETLIST)" -a -n "$(SCAN_CHAINS)" || { \
@@ -90,10 +91,21 @@ equiv-synth: $(SYNTH_NETLIST)
 
 equiv-final:
 	$(need_layout)
-	python3 tools/eqcheck.py --scan --netlist $(FINAL_NETLIST) --work $(CHECKS_DIR)/eqcheck_final $(EQCHECK_OPTIONS)
+	python3 tools/eqcheck.py --scan --spares --netlist $(FINAL_NETLIST) --work $(CHECKS_DIR)/eqcheck_final $(EQCHECK_OPTIONS)
 
 # the end-of-utterance revision's routed netlist against its patched RTL
 equiv-eco: $(ECO_BUILD)/design.json
 	test -f $(ECO_BUILD)/final/final.v || { echo "no routed netlist of the revision: run make eco-layout"; exit 1; }
-	python3 tools/eqcheck.py --scan --design $(ECO_BUILD)/design.json --netlist $(ECO_BUILD)/final/final.v \
+	python3 tools/eqcheck.py --scan --spares --design $(ECO_BUILD)/design.json --netlist $(ECO_BUILD)/final/final.v \
 		--work $(CHECKS_DIR)/eqcheck_eco $(EQCHECK_OPTIONS)
+
+# The proof by function must not pass the base revision's routed netlist
+# against the revision's patched RTL, which differ. It takes about a quarter
+# of an hour, and ends without a proof rather than with a trace.
+equiv-spares-selftest: $(ECO_BUILD)/design.json
+	$(need_layout)
+	@python3 tools/eqcheck.py --scan --spares --design $(ECO_BUILD)/design.json --netlist $(FINAL_NETLIST) \
+		--work $(CHECKS_DIR)/eqcheck_selftest $(EQCHECK_OPTIONS) > $(CHECKS_DIR)/eqcheck_selftest.log 2>&1; \
+	status=$$?; grep -h 'Verdict' $(CHECKS_DIR)/eqcheck_selftest.log; \
+	if [ $$status -eq 0 ]; then echo "selftest: the proof passed the base netlist against the revision's RTL"; exit 1; fi; \
+	echo "selftest: the proof did not pass the base netlist against the revision's RTL"

@@ -37,6 +37,8 @@ def main():
     parser.add_argument("--scan", action="store_true", help="stitched netlist: scan_en held at 0, scan_out removed")
     parser.add_argument("--scan-enable", default="scan_en")
     parser.add_argument("--scan-out", default="scan_out")
+    parser.add_argument("--spares", action="store_true",
+                        help="netlist with spare flops: registers paired by function in mode settled, not by name")
     parser.add_argument("--gatesyn", default="gatesyn")
     parser.add_argument("--eqcheck", default="eqcheck")
     parser.add_argument("--threads", type=int, default=3)
@@ -87,7 +89,12 @@ def main():
         f"verilog_design1_top: {top}",
         f"verilog_design2_top: {top}",
         f"liberty_files: [{libraries}]",
-        "registers: paired",
+    ]
+    # Spare flops match no RTL register, and a revision built on spares holds
+    # its new registers under the spares' names, so such a netlist is paired
+    # with the RTL by function once both have settled.
+    job += ["registers: free", "mode: settled"] if arguments.spares else ["registers: paired"]
+    job += [
         "golden_x: free",
         "coarse_cells: true",
         f"clock: [{', '.join(clocks)}]",
