@@ -36,7 +36,7 @@ PLACE_INPUTS := $(BUILD)/pdn/pdn.odb flow/place.tcl flow/settings.tcl $(FUNC_SDC
 PICTURE_INPUTS := $(BUILD)/place/place.def flow/picture.py $(KIT_LEFS) $(SRAM_LEFS)
 TIMING_INPUTS := flow/settings.tcl flow/timing.tcl $(FUNC_SDC) $(SHIFT_SDC) /opt/signoff/sdc.tcl \
 	$(SLOW_LIB) $(FAST_LIB) $(SRAM_LIBS) $(RC_RULES)
-STITCH_INPUTS := $(BUILD)/place/place.odb flow/stitch.tcl flow/settings.tcl $(FUNC_SDC) /opt/signoff/sdc.tcl \
+STITCH_INPUTS := $(BUILD)/place/place.odb flow/stitch.tcl flow/spares.tcl flow/settings.tcl $(FUNC_SDC) /opt/signoff/sdc.tcl \
 	$(SLOW_LIB) $(SRAM_LIBS)
 CTS_INPUTS := $(BUILD)/stitch/stitch.odb flow/cts.tcl $(TIMING_INPUTS)
 GRT_INPUTS := $(BUILD)/cts/cts.odb flow/grt.tcl $(TIMING_INPUTS)
@@ -299,8 +299,9 @@ $(BUILD)/final/layout.png: $(BUILD)/final/final.def flow/picture.py $(KIT_LEFS) 
 		> $(BUILD)/final/picture.log 2>&1 || { tail -n 20 $(BUILD)/final/picture.log; exit 1; }
 
 # floorplan check
-check-floorplan: $(BUILD)/place/place.odb
-	CHECK_DESIGN=$< $(PNR) -exit scripts/floorplan_check.tcl 2>&1 | tee $(BUILD)/place/floorplan_check.txt; \
+# on the placed design with its spares and scan chains
+check-floorplan: $(BUILD)/stitch/stitch.odb
+	CHECK_DESIGN=$< $(PNR) -exit scripts/floorplan_check.tcl 2>&1 | tee $(BUILD)/stitch/floorplan_check.txt; \
 	exit $${PIPESTATUS[0]}
 
 # The check must fail on a placed design with known faults, one of each kind.
@@ -466,12 +467,15 @@ include formal/model.mk
 # on both, then the project's own checks; every step runs, and any failure
 # fails the target at the end
 .PHONY: signoff
+# Make runs a line that holds $(MAKE) even in a dry run (-n), so such lines
+# run make alone, and a dry run starts no flow and no sign-off.
+SIGNOFF_FAILED := build/signoff_failed
 signoff:
-	rm -rf $(BUILD) $(ECO_BUILD)
+	rm -rf $(BUILD) $(ECO_BUILD) $(SIGNOFF_FAILED)
 	$(MAKE) all
-	@failed=0; \
-	signoff run signoff/$(DESIGN).toml -j 6 --record || failed=1; \
-	signoff run signoff/$(DESIGN)_eco.toml -j 6 --record || failed=1; \
-	$(MAKE) equiv-final equiv-eco check-scan eco-check-scan check-xprop check-floorplan check-abstract \
-		check-sdc eco-check-sdc timing-paths eco-timing-paths || failed=1; \
-	exit $$failed
+	mkdir -p $(SIGNOFF_FAILED)
+	signoff run signoff/$(DESIGN).toml -j 6 --record || touch $(SIGNOFF_FAILED)/base
+	signoff run signoff/$(DESIGN)_eco.toml -j 6 --record || touch $(SIGNOFF_FAILED)/eco
+	$(MAKE) -k equiv-final equiv-eco check-scan eco-check-scan check-xprop check-floorplan check-abstract \
+		check-sdc eco-check-sdc timing-paths eco-timing-paths || touch $(SIGNOFF_FAILED)/checks
+	@failed=$$(ls $(SIGNOFF_FAILED)); [ -z "$$failed" ] || { echo "signoff failed: $$failed"; exit 1; }

@@ -133,6 +133,69 @@ set sync_first_stage {\.meta\$}
 set sync_second_stage {.q$}
 set scan_port_buffer sky130_fd_sc_hd__buf_4
 
+# spare cells
+# Clusters spread over the lane band, the spine, the east region and the
+# northwest channel, where the output buffers are read, give a late change in
+# any unit gates, flops, buffers and a tie cell within about 200 um. Region
+# boxes come with the pitch of their clusters in x and y.
+set spare_tie_master sky130_fd_sc_hd__conb_1
+set spare_columns 8
+set spare_pitch 8.0
+set spare_flop_reach 300.0
+set spare_regions {
+  lane_band          {0 501.5 2219 893.5}     320 196
+  lane_band_east     {2519 501.5 3202 893.5}  340 196
+  spine              {2219 0 2519 1400}       300 280
+  east_region        {3202 0 3420 1400}       218 350
+  northwest_channel  {50 1816.5 1476 1923.5}  360 107
+}
+set spare_cluster_gates {
+  inv_1 4  inv_4 2  nand2_1 4  nand2_2 2  nor2_1 4  nor2_2 2  nand3_1 2  nor3_1 2
+  a21oi_1 3  o21ai_1 3  a22oi_1 2  o22ai_1 2  xor2_1 1  xnor2_1 1  mux2_1 2
+  buf_4 2  buf_8 2  dlygate4sd3_1 2
+}
+set spare_cluster_flops {
+  sdfrtp_1 root *  sdfrtp_1 root *  sdfstp_1 root *
+  sdfrtp_1 gated *  sdfrtp_1 gated *  sdfstp_1 gated *
+}
+# The pool for the end-of-utterance revision holds at least twice what its
+# patch needs of each kind once mapped onto these cells, in clusters around
+# the reversal address generator and the chunk sequencer, and at the chunk
+# sequencer's restart registers, which sit beside the register port. Its
+# flops sit on the free clock and on both stream gates, with reset and set
+# types, since the revision adds registers on all three and turns eight reset
+# values to 1.
+set spare_pool_anchors {u_rev_addr.* 4 u_chunk_seq.* 4 u_chunk_seq.restart_* 2}
+set spare_pool_radius 45.0
+set spare_pool_gates {
+  inv_1 11  nand2_1 11  nor2_1 9  nand3_1 3  nor3_1 4  a21oi_1 5  o21ai_1 8  a22oi_1 3
+  o22ai_1 3  xor2_1 2  xnor2_1 2  mux2_1 1  inv_4 1  nand2_2 2  nor2_2 2  a21oi_2 1
+  o21ai_2 1  o22ai_2 1  buf_4 6  buf_8 4  dlygate4sd3_1 2
+}
+set spare_pool_flops {
+  sdfrtp_1 root *  sdfstp_1 root *
+  sdfrtp_1 gated u_pen_gate*  sdfstp_1 gated u_pen_gate*
+  sdfrtp_1 gated u_mic_gate*  sdfstp_1 gated u_mic_gate*
+}
+
+# revision on spares
+# A change takes spares within the reach of the cells that it reads and
+# drives. A spare of the smallest drive may drive a net of the weak span; a
+# longer one takes a stronger spare or a spare buffer within the swap reach,
+# as does a base net that the patch lengthens by more than the growth, and a
+# net over the long span takes a buffer first. Routed rounds then repair the
+# drivers on failing setup paths whose output slew is over the repair slew,
+# and put a spare delay cell ahead of patch pins that miss hold.
+set spare_eco_reach 600.0
+set spare_weak_span 120.0
+set spare_long_span 300.0
+set spare_base_growth 150.0
+set spare_swap_reach 200.0
+set spare_buffers {sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_4}
+set spare_delay sky130_fd_sc_hd__dlygate4sd3_1
+set eco_repair_slew 0.5
+set eco_repair_rounds 4
+
 # clock tree
 # every listed clock port gets a trunk from its pin to the centre of its sinks
 set clock_trunk_ports {clk_core}

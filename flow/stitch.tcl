@@ -63,6 +63,8 @@ proc in_boxes {x y boxes} {
   return 0
 }
 
+source [file join [file dirname [info script]] spares.tcl]
+
 # scan flops and their clocks
 set flops {}
 foreach inst [$block getInsts] {

@@ -269,14 +269,20 @@ proc overlap {box region} {
   set dy [expr {min([$box yMax], $y2 * $::dbu) - max([$box yMin], $y1 * $::dbu)}]
   return [expr {$dx > 0 && $dy > 0 ? $dx * $dy : 0.0}]
 }
+# Spare cells are counted apart: they take rows but count for nothing toward
+# the target.
 set row_area {}
 set cell_area {}
+set spare_area {}
 dict for {region boxes} $target_regions {
   dict set row_area $region 0.0
   dict set cell_area $region 0.0
+  dict set spare_area $region 0.0
 }
 dict set row_area other 0.0
 dict set cell_area other 0.0
+dict set spare_area other 0.0
+set spare_count 0
 foreach row [$block getRows] {
   set box [$row getBBox]
   set left [expr {double([$box xMax] - [$box xMin]) * ([$box yMax] - [$box yMin])}]
@@ -307,26 +313,36 @@ foreach inst [$block getInsts] {
     }
   }
   set area [expr {double([$master getWidth]) * [$master getHeight]}]
-  dict set cell_area $home [expr {[dict get $cell_area $home] + $area}]
+  if {[string match spare_* [$inst getName]]} {
+    dict set spare_area $home [expr {[dict get $spare_area $home] + $area}]
+    incr spare_count
+  } else {
+    dict set cell_area $home [expr {[dict get $cell_area $home] + $area}]
+  }
 }
-puts [format "%-18s %12s %12s %8s" region "cells um2" "rows um2" util]
+puts [format "%-18s %12s %12s %12s %8s %12s" region "cells um2" "spares um2" "rows um2" util "with spares"]
 set total_cells 0.0
+set total_spares 0.0
 set total_rows 0.0
 dict for {region rows} $row_area {
   set cells [dict get $cell_area $region]
+  set spares [dict get $spare_area $region]
   set total_cells [expr {$total_cells + $cells}]
+  set total_spares [expr {$total_spares + $spares}]
   set total_rows [expr {$total_rows + $rows}]
   set share [expr {$rows > 0 ? $cells / $rows : 0.0}]
-  puts [format "%-18s %12.0f %12.0f %7.1f%%" $region [expr {$cells / $dbu / $dbu}] \
-    [expr {$rows / $dbu / $dbu}] [expr {100 * $share}]]
+  puts [format "%-18s %12.0f %12.0f %12.0f %7.1f%% %11.1f%%" $region [expr {$cells / $dbu / $dbu}] \
+    [expr {$spares / $dbu / $dbu}] [expr {$rows / $dbu / $dbu}] [expr {100 * $share}] \
+    [expr {$rows > 0 ? 100 * ($cells + $spares) / $rows : 0.0}]]
   if {$region eq "hub" && $share > $target_hub_utilization} {
     fail [format "hub utilization %.1f%% is over %.0f%%" [expr {100 * $share}] [expr {100 * $target_hub_utilization}]]
   }
 }
 set overall [expr {$total_cells / $total_rows}]
-puts [format "%-18s %12.0f %12.0f %7.1f%%  (target %.0f%%)" overall \
-  [expr {$total_cells / $dbu / $dbu}] [expr {$total_rows / $dbu / $dbu}] \
-  [expr {100 * $overall}] [expr {100 * $target_utilization}]]
+puts [format "%-18s %12.0f %12.0f %12.0f %7.1f%% %11.1f%%  (target %.0f%%, spares left out)" overall \
+  [expr {$total_cells / $dbu / $dbu}] [expr {$total_spares / $dbu / $dbu}] [expr {$total_rows / $dbu / $dbu}] \
+  [expr {100 * $overall}] [expr {100 * ($total_cells + $total_spares) / $total_rows}] [expr {100 * $target_utilization}]]
+puts "spare cells: $spare_count"
 
 # read data registers
 proc is_register {master} {
