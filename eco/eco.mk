@@ -36,11 +36,37 @@ $(ECO_BUILD)/netlist/target.v: $(ECO_SYNTH_DIR)/synth.v $(BUILD)/stitch/chains.t
 	ECO_DIR=$(ECO_BUILD) $(PNR) -exit flow/eco_netlist.tcl > $(@D)/eco_netlist.log 2>&1 \
 		|| { tail -n 20 $(@D)/eco_netlist.log; exit 1; }
 
-$(ECO_BUILD)/route/route.odb: $(BUILD)/route/route.odb $(ECO_BUILD)/netlist/target.v flow/eco.tcl flow/detail_steps.tcl $(TIMING_INPUTS) tools/pnr_hooks.tcl
+# the patch by signal: what the revision's netlist changes in the routed base
+$(ECO_BUILD)/patch/patch.txt: $(BUILD)/final/final.odb $(ECO_BUILD)/netlist/target.v flow/eco_patch.tcl flow/settings.tcl
+	@mkdir -p $(@D)
+	ECO_DIR=$(ECO_BUILD) $(PNR) -exit flow/eco_patch.tcl > $(@D)/eco_patch.log 2>&1 \
+		|| { tail -n 20 $(@D)/eco_patch.log; exit 1; }
+	@grep -h '^patch:' $(@D)/eco_patch.log
+
+# the patch's new logic mapped onto the spare types, then as edits on spares
+ECO_SPARE_TYPES := inv_1 nand2_1 nor2_1 nand3_1 nor3_1 a21oi_1 o21ai_1 a22oi_1 o22ai_1 xor2_1 xnor2_1 mux2_1 buf_4
+# about a fifth of the clock, which the patch's cones fit at the slow corner
+ECO_PATCH_PERIOD := 2.0
+ECO_LIBERTY := $(KIT_DIR)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+
+$(ECO_BUILD)/map/patch.v: $(ECO_BUILD)/patch/patch.txt flow/eco_map.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) flow/eco_map.py module $< $(ECO_LIBERTY) $@ $(@D)/ports.json
+
+$(ECO_BUILD)/map/mapped.v: $(ECO_BUILD)/map/patch.v tools/spare_map.tcl
+	$(call spare_map,$<,$@)
+
+$(ECO_BUILD)/map/edits.txt: $(ECO_BUILD)/map/mapped.v $(ECO_BUILD)/patch/patch.txt flow/eco_map.py
+	$(PYTHON_EXE) flow/eco_map.py edits $(ECO_BUILD)/patch/patch.txt $(@D)/ports.json $< $(ECO_LIBERTY) $@
+	@cat $(@D)/edits_need.txt
+
+# the revision on spares, in the metal and via layers of the routed base
+$(ECO_BUILD)/route/route.odb: $(BUILD)/final/final.odb $(ECO_BUILD)/map/edits.txt flow/eco.tcl flow/detail_steps.tcl \
+		$(TIMING_INPUTS) tools/pnr_hooks.tcl
 	@mkdir -p $(@D)
 	ECO_DIR=$(ECO_BUILD) $(PNR) -exit flow/eco.tcl > $(@D)/eco.log 2>&1 \
 		|| { tail -n 20 $(@D)/eco.log; exit 1; }
-	@cat $(@D)/cells.txt
+	@cat $(@D)/spares_used.txt | wc -l
 
 $(ECO_BUILD)/final/final.odb: $(ECO_BUILD)/route/route.odb flow/final.tcl $(TIMING_INPUTS)
 	@mkdir -p $(@D)
@@ -154,3 +180,18 @@ eco-check-sdc:
 eco-timing-paths:
 	test -f $(ECO_BUILD)/final/final.odb || { echo "no routed revision: run make eco-layout"; exit 1; }
 	$(call worst_paths,$(ECO_BUILD)/final/final.odb,$(ECO_TIMING_SPEF),$(ECO_BUILD)/final/worst_paths.txt)
+
+# The revision script must stop, naming what it lacks, when the spares in
+# reach cannot cover a patch. The bad patch asks for ten copies of each new
+# register of the revision.
+ECO_SELFTEST := $(ECO_BUILD)/spares_selftest
+.PHONY: eco-spares-selftest
+eco-spares-selftest: $(ECO_BUILD)/map/edits.txt $(BUILD)/final/final.odb
+	@mkdir -p $(ECO_SELFTEST)
+	@awk '$$1 == "flop" { for (copy = 0; copy < 10; copy++) { line = $$0; sub(/^flop [^ ]+/, "flop extra_" copy "_" NR, line); print line } } \
+		{ print }' $< > $(ECO_SELFTEST)/edits.txt
+	@ECO_DIR=$(ECO_SELFTEST) ECO_EDITS=$(ECO_SELFTEST)/edits.txt $(PNR) -exit flow/eco.tcl > $(ECO_SELFTEST)/eco.log 2>&1; \
+	status=$$?; grep -h -A20 'cannot cover' $(ECO_SELFTEST)/eco.log | grep -v '^\[' | head -n 8; \
+	if [ $$status -eq 0 ]; then echo "selftest: the revision script passed a patch that the spares cannot cover"; exit 1; fi; \
+	grep -q 'cannot cover' $(ECO_SELFTEST)/eco.log || { echo "selftest: the script failed for another reason"; tail -n 5 $(ECO_SELFTEST)/eco.log; exit 1; }; \
+	echo "selftest: the revision script stopped on a patch with more registers than the spares in reach"

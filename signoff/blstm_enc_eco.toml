@@ -12,13 +12,14 @@ synth = "$layout/synth/synth.v"
 def = "$layout/final/final.def"
 gds = "$layout/final/final.gds"
 
-# The revision is a script on the routed base database, which stays as it was
-# in its pins, outline and clock tree. New registers join existing leaves.
+# The revision is a script on the routed base database that rewires spare
+# cells in the metal and via layers alone. Every cell, the fill included,
+# keeps its type and place, and the clock tree and every other layer stay as
+# they are.
 [frozen]
 start = "$base/final/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["u_chunk_seq.ending*", "u_chunk_seq.last_sampled*", "u_rev_addr.g_stream*.short*", "u_rev_addr.g_stream*.top*"]
-reason = "the end-of-utterance revision may add logic and move cells in its way, but leaves the pins, the outline and the clock tree of the base revision as they are; its five new registers, and the eight bits of top whose reset value turns from 0 to 1, which synthesis names anew, are sinks on existing leaves of the tree"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
+layers = ["mcon", "met1", "via", "met2", "via2", "met3"]
 
 # at most 300 cells added or moved
 [[goal]]
