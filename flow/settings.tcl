@@ -158,8 +158,9 @@ set spare_cluster_flops {
   sdfrtp_1 root *  sdfrtp_1 root *  sdfstp_1 root *
   sdfrtp_1 gated *  sdfrtp_1 gated *  sdfstp_1 gated *
 }
-# The pool for the end-of-utterance revision holds at least twice what its
-# patch needs of each kind once mapped onto these cells, in clusters around
+# The pool for the end-of-utterance revision holds about two and a half times
+# what its patch needs of each kind once mapped onto these cells, since the
+# mapping moves a little with the base netlist, in clusters around
 # the reversal address generator and the chunk sequencer, and at the chunk
 # sequencer's restart registers, which sit beside the register port. Its
 # flops sit on the free clock and on both stream gates, with reset and set
@@ -168,9 +169,9 @@ set spare_cluster_flops {
 set spare_pool_anchors {u_rev_addr.* 4 u_chunk_seq.* 4 u_chunk_seq.restart_* 2}
 set spare_pool_radius 45.0
 set spare_pool_gates {
-  inv_1 11  nand2_1 11  nor2_1 9  nand3_1 3  nor3_1 4  a21oi_1 5  o21ai_1 8  a22oi_1 3
-  o22ai_1 3  xor2_1 2  xnor2_1 2  mux2_1 1  inv_4 1  nand2_2 2  nor2_2 2  a21oi_2 1
-  o21ai_2 1  o22ai_2 1  buf_4 6  buf_8 4  dlygate4sd3_1 2
+  inv_1 17  nand2_1 19  nor2_1 10  nand3_1 3  nor3_1 3  a21oi_1 9  o21ai_1 14  a22oi_1 3
+  o22ai_1 4  xor2_1 3  xnor2_1 3  mux2_1 1  inv_4 3  nand2_2 4  nor2_2 3  a21oi_2 2
+  o21ai_2 3  o22ai_2 1  buf_4 10  buf_8 10  dlygate4sd3_1 2
 }
 set spare_pool_flops {
   sdfrtp_1 root *  sdfstp_1 root *
