@@ -224,3 +224,39 @@ requirements in the same way.
      - minor
      - The row gives its evidence, the twelve bench runs compared cycle by cycle for three survivors and the reasoning for each, and no more.
      - the mutant row of the sign-off's pending list; run record Mutant survivors and the register port timing
+
+Review of release 1.1
+---------------------
+
+Release 1.1's layout and records were reviewed against the requirements'
+ECO rules and the plan's clock and floorplan in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - K1
+     - The base has no spare cells. The end-of-utterance revision waits for the front end's approval, and if the approval comes after tapeout its 266 added and 11 moved cells would need every mask again.
+     - serious
+     - The base carries the spare plan of the specification's section Spare cells, and the revision is rebuilt from spares alone, in metal and via layers.
+     - the sign-off's ``[frozen]`` check with placement and base layers kept and no exception; ``make eco-spares-selftest`` (the script stops on a patch that the spares in reach cannot cover); the floorplan check's utilization with and without spares
+   * - K2
+     - Each lane clock gate drives 912 registers over up to 3.2 by 1 mm, and the tree reaches the westmost gates by long detours: insertion 6.31 ns and register skew 0.599 ns at ss, against aims of 4 ns and 0.25 ns.
+     - minor
+     - Open. Cloning the gates by place, by lane, by lane with the far registers apart, and with a top tree built for 322 clones missed both aims, and the last two lost setup slack at global route; the tree of release 1.1 stays. The stage delays at ss and the stream gates' spread branches set the insertion delay.
+     - run record Lane clock gate clones; clock report per corner
+   * - K3
+     - The output alignment buffers sit at the north edge and the ``m_axis_*`` pins on the south edge, so their 64 data bits and the ``h_t`` writes into them cross the bank gaps that overflow in global routing. No floorplan trial moved them.
+     - minor
+     - Open, for a later floorplan; the floorplan, pins and grid of release 1.1 are kept in this release.
+     - global route overflow per channel in the congestion report
+   * - K4
+     - ``make -n signoff`` started a whole sign-off run, since make executes every recipe line that holds ``$(MAKE)`` in a dry run, and that line also ran the sign-off command.
+     - minor
+     - Lines that hold ``$(MAKE)`` run make alone, and the sign-off runs and their tally stand on lines of their own.
+     - ``make -n signoff`` with the layout tool and the sign-off command replaced by stubs that record each call: no call recorded

@@ -73,18 +73,42 @@ and ``short`` of each stream in ``rev_addr``.
 Physical change
 ---------------
 
-The revision is a script on the routed base database (``flow/eco.tcl``),
-after the base flow has run. Its netlist is the patched RTL synthesized with
-the base script, with every flop swapped for its scan twin and stitched in the
-base chains' order (``flow/eco_netlist.tcl``); the five new flops join chain
-0, which runs through the hub, behind a flop of their own module. The script
-takes that netlist into the routed database where registers, macros and
-ports see other signals, places and repairs the new cells among the base
-cells, routes, repairs the last setup misses on extracted wires, and fills.
-New flops join the clock leaf and the ``scan_en`` branch beside them. A new
-gate that still ends over the slew limit on the extracted wires then takes
-the next drive strength, and the nets around it are routed again. The
-script fails if it adds or moves more than 300 cells.
+The revision is made in the metal and via layers alone, from the spare cells
+of the routed base (specification, section Spare cells). Its netlist is the
+patched RTL synthesized with the base script, with every flop swapped for its
+scan twin (``flow/eco_netlist.tcl``). Four steps follow.
+
+#. ``flow/eco_patch.tcl`` takes that netlist into a scratch copy of the
+   routed base and writes the change by signal: every input pin of a base
+   cell that another output now drives, and every new cell with the outputs
+   that drive its inputs. Base gates whose inputs change are taken into the
+   patch too, and their copies take over all their loads, so that the patch
+   does not pass back and forth between spares and the base gates. Scan pins
+   and the chain port buffers are left out, since the chains stay as they
+   are.
+#. ``flow/eco_map.py`` writes the new logic as a module of assignments, which
+   synthesis maps onto the spare types alone for speed against a 2 ns clock of
+   its own (``tools/spare_map.tcl``), and turns the result into a list of
+   edits.
+#. ``flow/eco.tcl`` carries the edits out on the routed base. Each new cell
+   takes the free spare of its type with the least wire to its placed
+   neighbours within 600 um, a new register the spare flop of its reset kind
+   on the same clock gate or port. Constants come from the nearest spare tie.
+   A weak spare on a long net moves onto a stronger spare nearby, and a long
+   net or a base net that the patch lengthened gets a spare buffer. The
+   touched nets are routed again, and four routed rounds give the drivers on
+   failing setup paths a stronger spare or a buffer and put a spare delay
+   cell ahead of patch pins that miss hold. A taken spare that is given up
+   goes back to its cluster's tie.
+#. The script fails if any cell of the base, fill included, is added,
+   removed, moved or resized, and stops before any edit, naming the kinds
+   that it lacks, when the spares in reach cannot cover the patch.
+
+Base cells that the change leaves without loads stay in place, on their old
+inputs. The eight ``top`` flops whose reset value turns to 1 stay in their
+chains and drive only their scan successors, and their spare successors take
+over their loads. Every new register therefore sits in a base chain at its
+spare's place, and the revision's chains are those of the base.
 
 Make targets
 ------------
@@ -115,15 +139,19 @@ Make targets
      - GDS, LEF, netlist, constraints, and timing models and parasitics at
        three corners in ``build/eco/handoff/``.
    * - ``eco-check-scan``
-     - The scan shift simulation of the routed netlist through the
-       revision's chains, which ``flow/eco_netlist.tcl`` lists.
+     - The scan shift simulation of the routed netlist through the base
+       chains, which the revision keeps.
+   * - ``eco-spares-selftest``
+     - The revision script on a patch that asks for ten copies of each new
+       register, which must stop with what the spares in reach lack.
    * - ``eco``
      - The bench runs, the layout, the hand-off views and the design
        description that the sign-off configuration reads.
 
 The revision's sign-off configuration is ``signoff/blstm_enc_eco.toml``, with
-the base limits, a ``[frozen]`` table on the base layout and a goal of at
-most 300 cells added or moved. ``make equiv-eco`` proves the routed netlist
+the base limits, a ``[frozen]`` table on the base layout that keeps placement
+and base layers with no exception and names the layers that the change
+rewires, and the goal of at most 300 cells added or moved, which now reads 0. ``make equiv-eco`` proves the routed netlist
 of the revision equal to the patched RTL.
 
 The midpass and workload runs send no end marks, so they run as in the base

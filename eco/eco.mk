@@ -159,11 +159,12 @@ $(ECO_HANDOFF)/$(DESIGN)_notch.tcl: flow/open_notch.tcl
 	@mkdir -p $(@D)
 	cp $< $@
 
-# scan shift simulation of the revision's routed netlist through its chains
+# scan shift simulation of the revision's routed netlist through the base
+# chains, which the revision keeps, with its new registers on spare flops
 eco-check-scan:
 	test -f $(ECO_BUILD)/final/final.v || { echo "no routed netlist of the revision: run make eco-layout"; exit 1; }
 	$(MAKE) --no-print-directory check-scan FINAL_NETLIST=$(ECO_BUILD)/final/final.v \
-		SCAN_CHAINS=$(ECO_BUILD)/netlist/chains.txt CHECKS_DIR=$(ECO_BUILD)/checks
+		SCAN_CHAINS=$(BUILD)/stitch/chains.txt CHECKS_DIR=$(ECO_BUILD)/checks
 
 # worst paths of the revision on its final extraction
 # The routed revision is read as it stands, since its rules would redo the
