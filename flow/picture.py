@@ -7,6 +7,7 @@ import pya
 
 # cell groups by hierarchy, first match wins
 groups = [
+    ("spare cells", r"spare_", 0x00D5FF),
     ("forward lanes", r"u_fwd\..*\.g_lane\[", 0x2166AC),
     ("reverse lanes", r"u_rev\..*\.g_lane\[", 0xD6604D),
     ("spine: operands, broadcast, bank control", r"u_(fwd|rev)\.", 0x1B9E77),
@@ -112,9 +113,10 @@ for name in logic:
     if name not in group and nets_of[name] and all(nets[index][0] == "CLOCK" for index in nets_of[name]):
         group[name] = -1
 
+# spares lend their colour to no other cell
 fanout_limit = 24
 candidates = set(logic)
-frontier = [name for name in logic if group.get(name, -1) >= 0]
+frontier = [name for name in logic if group.get(name, -1) > 0]
 while frontier:
     votes = defaultdict(Counter)
     for name in frontier:
@@ -136,7 +138,8 @@ for index, (text, _, _) in enumerate(groups):
     print(f"{text}: {tally[index]}")
 print(f"clock tree: {tally[-1]}")
 print(f"no group, drawn as clock tree: {tally[-2]}")
-empty = [text for index, (text, _, _) in enumerate(groups) if tally[index] == 0]
+# the placed design has no spares yet
+empty = [text for index, (text, _, _) in enumerate(groups) if tally[index] == 0 and index > 0]
 if empty:
     raise RuntimeError("no cells in group " + ", ".join(empty))
 
@@ -188,7 +191,8 @@ def show(layer, fill, frame=None, width=0, hollow=False):
 
 show(macro_layer, macro_color, frame_color, 1)
 show(clock_layer, clock_color)
-for (_, _, color), layer in zip(groups, group_layers):
+drawn = list(zip(groups, group_layers))
+for (_, _, color), layer in drawn[1:] + drawn[:1]:
     show(layer, color)
 show(outline_layer, ink, ink, 2, hollow=True)
 view.max_hier()
