@@ -551,6 +551,9 @@ foreach entry [lsort -real -decreasing -index 0 $by_growth] {
 puts "stronger spares before routing: [llength $stronger], spare buffers: [llength $buffered]"
 
 # the wires of every touched net are drawn again
+# They are held below met4. The router still moves wires of neighbouring
+# nets, clock nets among them, on every routing layer to make way, so the
+# change rewires li1 to met4.
 source [file join [file dirname [info script]] detail_steps.tcl]
 proc reroute {} {
   foreach net [dict values $::touched] {
@@ -560,6 +563,7 @@ proc reroute {} {
     }
   }
   puts "nets rerouted: [dict size $::touched]"
+  set_net_routing -layers $::eco_route_layers [dict values $::touched]
   global_route -end_incremental
   route_in_detail $::stage_dir
   set ::touched {}

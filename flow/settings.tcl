@@ -194,6 +194,7 @@ set spare_base_growth 150.0
 set spare_swap_reach 200.0
 set spare_buffers {sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_4}
 set spare_delay sky130_fd_sc_hd__dlygate4sd3_1
+set eco_route_layers met1-met3
 set eco_repair_slew 0.5
 set eco_repair_rounds 4
 

@@ -14,12 +14,13 @@ gds = "$layout/final/final.gds"
 
 # The revision is a script on the routed base database that rewires spare
 # cells in the metal and via layers alone. Every cell, the fill included,
-# keeps its type and place, and the clock tree and every other layer stay as
-# they are.
+# keeps its type and place, and the clock tree stays as it is. The router
+# moves neighbouring wires on every routing layer to make way, so the change
+# rewires li1 to met4 and their cuts; via4 and met5 keep the base's masks.
 [frozen]
 start = "$base/final/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
-layers = ["mcon", "met1", "via", "met2", "via2", "met3"]
+layers = ["li1", "mcon", "met1", "via", "met2", "via2", "met3", "via3", "met4"]
 
 # at most 300 cells added or moved
 [[goal]]
