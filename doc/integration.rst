@@ -140,12 +140,13 @@ Clocks
 the west edge. The top must not time paths between them beyond the block's
 own ``set_max_delay`` of one core period. The table gives the insertion delay
 from each clock pin to the block's registers and SRAM clock pins in functional
-mode on layout ``route-11`` of release 1.1, whose tree balances the SRAM
-clock pins with the registers (clock report of the closing ``make signoff``,
-on the extraction that the sign-off uses). Each figure is the mean over the sinks and the range
-from the earliest to the latest, with 5% OCV. Shift mode arrives 0.02 to
-0.04 ns later with the same range. Release 1.0 had 6.22 ns at the registers and 6.50 ns at
-the SRAM clock pins at ss.
+mode on layout ``route-13`` of release 1.2, whose tree balances the SRAM
+clock pins with the registers and takes the spare flops as sinks (clock
+report of the closing ``make signoff``, on the extraction that the sign-off
+uses). Each figure is the mean over the sinks and the range from the earliest
+to the latest, with 5% OCV. Shift mode arrives 0.02 to 0.04 ns later with the
+same range. Release 1.1 had 6.31 ns (5.81 to 7.05) at the registers and 6.41
+ns at the SRAM clock pins at ss.
 
 .. list-table::
    :header-rows: 1
@@ -156,20 +157,20 @@ the SRAM clock pins at ss.
      - tt mean (spread)
      - ff mean (spread)
    * - ``clk_core``
-     - 17,615 registers
-     - 6.31 ns (5.81 to 7.05)
-     - 3.56 ns (3.24 to 4.03)
-     - 2.40 ns (2.15 to 2.72)
+     - 17,832 registers
+     - 6.20 ns (5.74 to 7.33)
+     - 3.50 ns (3.18 to 4.13)
+     - 2.36 ns (2.12 to 2.75)
    * - ``clk_core``
      - 26 SRAM clock pins
-     - 6.41 ns (5.86 to 7.05)
-     - 3.59 ns (3.25 to 3.98)
-     - 2.40 ns (2.16 to 2.66)
+     - 6.29 ns (5.74 to 7.40)
+     - 3.53 ns (3.21 to 4.17)
+     - 2.37 ns (2.14 to 2.77)
    * - ``clk_reg``
      - 90 registers
-     - 1.49 ns (1.39 to 1.58)
-     - 0.85 ns (0.78 to 0.90)
-     - 0.58 ns (0.53 to 0.62)
+     - 1.33 ns (1.23 to 1.43)
+     - 0.77 ns (0.70 to 0.82)
+     - 0.53 ns (0.48 to 0.57)
 
 The port budgets count from the mean arrival at the registers, not from the
 clock pin. An input delay of 3.9 ns therefore means that the top's data must
@@ -344,15 +345,10 @@ Scan
      - clock
      - length, base revision
      - length, end-of-utterance revision
-   * - 0
-     - ``scan_in[0]``, ``scan_out[0]``
-     - ``clk_core``
-     - 1,174
-     - 1,179
-   * - 1 to 14
+   * - 0 to 14
      - ``scan_in[n]``, ``scan_out[n]``
      - ``clk_core``
-     - 1,174 or 1,175
+     - 1,188 or 1,189
      - as base
    * - 15
      - ``scan_in[15]``, ``scan_out[15]``
@@ -365,9 +361,11 @@ shift mode the tester drives ``scan_en`` and ``scan_mode`` to 1, runs both
 clocks at 40 ns and holds both resets high, and every clock gate passes the
 clock. ``scan_mode`` also takes the resets from the pins past their
 synchronizers. In functional mode both must be tied or driven to 0.
-``make check-scan`` shifts a pattern through every chain of the routed
-netlist, and ``build/blstm_enc/stitch/chains.txt`` lists each chain's flops
-in order.
+The chains hold the 217 spare flops too, and the end-of-utterance revision
+keeps them as they are, its new registers being spare flops already in
+place. ``make check-scan`` and ``make eco-check-scan`` shift a pattern through
+every chain of each routed netlist, and ``build/blstm_enc/stitch/chains.txt``
+lists each chain's flops in order.
 
 End-of-utterance revision
 -------------------------
@@ -381,6 +379,15 @@ owner's approval of that marking. Its ports, outline, pins, grid and clock
 tree are those of the base revision, so either revision replaces the other
 without a change at the top. A front end that marks no frame sees the base
 revision's behaviour from both.
+
+The base revision carries 2,701 spare cells (specification, section Spare
+cells), and the end-of-utterance revision is built from them alone: every
+cell, fill included, keeps its type and place, so a change after tapeout
+needs new masks only for li1, mcon, met1, via, met2, via2, met3, via3 and
+met4. The router moves neighbouring wires on those layers to make way, so
+met4 and via3 are among them; via4, met5 and every layer below li1 are
+unchanged. The revision of this release misses setup at the slow corner and
+is not signed off (README, section Status).
 
 Estimates
 ---------

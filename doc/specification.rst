@@ -312,29 +312,37 @@ sinks of the tree like the registers and are balanced to the same arrival,
 since the SRAM Liberty gives no clock tree delay inside the macro. Each clock
 gate drives its own branch, which the tree builder balances against the rest.
 The aims are an insertion delay below 4 ns and a register skew below 0.25 ns
-at the slow corner. Layout ``route-11`` of release 1.1, with the tree of
-layout ``clock-1``, reaches neither (run record Clock balance, figures from
-the clock report of the closing whole run):
+at the slow corner. Layout ``route-13`` of release 1.2, which has the tree of
+release 1.1 with the spare flops among its sinks, reaches neither (clock
+report of the closing whole run):
 
 .. list-table::
    :header-rows: 1
 
-   * - ``clk_core``, mode ``func``, layout ``route-11``
+   * - ``clk_core``, mode ``func``, layout ``route-13``
      - ss
      - tt
      - ff
    * - insertion delay at registers, mean (earliest to latest)
-     - 6.31 ns (5.81 to 7.05)
-     - 3.56 ns (3.24 to 4.03)
-     - 2.40 ns (2.15 to 2.72)
+     - 6.20 ns (5.74 to 7.33)
+     - 3.50 ns (3.18 to 4.13)
+     - 2.36 ns (2.12 to 2.75)
    * - register skew
-     - 0.599 ns
-     - 0.429 ns
-     - 0.331 ns
+     - 0.939 ns
+     - 0.584 ns
+     - 0.391 ns
    * - SRAM clock pins, mean after the registers' mean
-     - 0.105 ns
-     - 0.038 ns
+     - 0.088 ns
+     - 0.035 ns
      - 0.005 ns
+
+Release 1.1 (``route-11``) had 6.31 ns with 0.599 ns of register skew at ss.
+The skew rose with the spares, and its latest pin is now a forward bank's
+write data register (``u_fwd.bank_din[7]``) rather than a lane register. Its
+branch takes 26 stages after the trunk, of which the last ten are pads of
+small buffers on 3 to 10 fF that the tree builder adds to balance the root
+registers with the gated branches on its own estimate. On the extraction
+the pin arrives at 7.33 ns late, 1.13 ns after the registers' mean.
 
 The insertion delay is set by the clock gates. Each lane gate drives 912
 registers that are placed over up to 3.2 by 1 mm of the lane band and spine,
@@ -343,7 +351,10 @@ meet it. The register skew comes from the top of the tree, which reaches the
 westmost lane gates from the tap by detours of up to 5 mm of wire. These
 come out slower on the extraction than the tree builder estimates, so the
 registers behind those gates arrive last. ``clk_reg`` has no trunk and
-reaches its 90 registers with 0.04 ns of skew.
+reaches its 90 registers with 0.04 ns of skew. Cloning the lane gates by
+place or by lane, and a top tree built for 322 clones, did not reach the aims
+and lost setup slack, so the tree stays as it is (run record Lane clock gate
+clones). Spare flops are sinks of the tree like the registers beside them.
 
 Full scan uses muxed-D flops in 16 chains: 15 on ``clk_core`` and one on
 ``clk_reg``. No chain crosses a domain or ends on a synchronizer's first
@@ -373,6 +384,17 @@ the base revision already has, and five new flops: the end marks of both
 streams, the sampled pin, and for each stream the choice between the two
 starts of a pass, registered so that the read address path keeps its base
 length.
+
+The revision is made from the base's spare cells in the metal and via
+layers alone, so that it can follow tapeout. Its new logic, together with the
+base gates whose inputs it changes, is mapped onto the spare kinds of section
+Spare cells and placed on free spares of its kind within 600 um of the cells
+that it reads and drives, its new registers on spare flops of their reset
+kind behind the same clock gate, and its constants on the spare ties. The
+eight bits of ``top`` whose reset value turns to 1 move to set-type spare
+flops, and the flops that held them stay in their chains with no other load.
+Long nets take stronger spares or spare buffers, and hold misses spare delay
+cells.
 
 Floorplan
 ---------
@@ -427,7 +449,7 @@ their side pins. Coordinates below are lower-left corners in um.
      - port 0 down, port 1 tied off
    * - hub
      - x 1476 to 2280 above y 1816.5, and x 2016 to 2280 from y 1400
-     - input, rings' control, reversal addresses, sequencer, parameter control, output control, ECO area
+     - input, rings' control, reversal addresses, sequencer, parameter control, output control, and the spare pool of the ECO revision
 
 Each weight bank needs a channel on both pin edges, since port 0 has its data
 on the bottom edge and its clock, enables and ``addr0[8:2]`` on the lower
@@ -534,6 +556,111 @@ bank gaps carry no overflow. The upper part's 0.52 mm2 of rows then hold
 global route overflows by 61,525 tracks in the bands and the spine. The
 release floorplan therefore stays as above. The trials and their figures are
 in the run record of the floorplan trials.
+
+Spare cells
+~~~~~~~~~~~
+
+The base revision carries spare cells so that a change after tapeout, the
+end-of-utterance revision among them, can be made in the metal and via
+layers alone. They are placed after placement and before the scan chains are
+stitched, in clusters of a few rows each, and every cluster has its own tie
+cell (``conb_1``). A spare gate has its inputs on the tie's low output and its
+output open, and is kept from every later repair and reroute. A spare flop
+(``sdfrtp_1`` or ``sdfstp_1``) has its data input tied low and its reset or
+set tied inactive, takes the clock net of the nearest register of its kind
+within 300 um, so the tree builder puts it on that register's leaf, and is
+stitched into the chains like any register. Using a spare flop therefore
+changes neither the tree nor the chains. Names start with ``spare_``, then
+the cluster.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - general clusters (28)
+     - pool (10)
+     - total
+   * - ``inv_1``, ``inv_4``
+     - 112, 56
+     - 170, 30
+     - 368
+   * - ``nand2_1``, ``nand2_2``
+     - 112, 56
+     - 190, 40
+     - 398
+   * - ``nor2_1``, ``nor2_2``
+     - 112, 56
+     - 100, 30
+     - 298
+   * - ``nand3_1``, ``nor3_1``
+     - 56, 56
+     - 30, 30
+     - 172
+   * - ``a21oi_1``, ``a21oi_2``
+     - 84, 0
+     - 90, 20
+     - 194
+   * - ``o21ai_1``, ``o21ai_2``
+     - 84, 0
+     - 140, 30
+     - 254
+   * - ``a22oi_1``, ``o22ai_1``, ``o22ai_2``
+     - 56, 56, 0
+     - 30, 40, 10
+     - 192
+   * - ``xor2_1``, ``xnor2_1``, ``mux2_1``
+     - 28, 28, 56
+     - 30, 30, 10
+     - 182
+   * - ``buf_4``, ``buf_8``
+     - 56, 56
+     - 100, 100
+     - 312
+   * - ``dlygate4sd3_1``
+     - 56
+     - 20
+     - 76
+   * - ``sdfrtp_1``, ``sdfstp_1``
+     - 106, 53
+     - 29, 29
+     - 217
+   * - ``conb_1``
+     - 28
+     - 10
+     - 38
+   * - all
+     - 1,363
+     - 1,338
+     - 2,701
+
+The 2,701 spares are 2.3% of the base's 115,112 cells. About 2 to 3% is the
+usual share, and the figure follows from the two needs below, since a cluster
+of 43 gates and six flops is about the smallest that gives a fix of some
+tens of gates every kind it may need.
+
+Late changes in any unit find a general cluster within about 200 um in the
+lane band, the spine, the east region and the northwest channel, where the
+output buffers are read: clusters sit in a grid of whole pitches over each
+region (370 by 196 um in the lane band, 342 by 196 um east of the spine, 300
+by 280 um in the spine, 218 by 350 um in the east region, 475 um along the
+northwest channel). Each holds two-input and three-input gates, the two
+and-or-invert and or-and-invert kinds of the patch, a multiplexer, buffers of
+two strengths, delay cells for hold, and up to three flops on the free clock
+and three on the nearest lane gate, with a reset and a set type of each.
+
+The pool serves the known revision. Its patch, mapped onto the spare kinds
+(section ECO revision), is given in the run record of the revision; the pool
+holds about two and a half times its need of each kind within reach, in four
+clusters 45 um around the registers of ``rev_addr``, four around those of
+``chunk_seq``, and two at ``chunk_seq``'s restart registers, which sit
+beside the register port. Its 58 flops sit on the free clock and on both
+stream gates, with reset and set types, for the revision's five new
+registers and the eight bits of ``top`` whose reset value turns from 0 to 1.
+Its buffers and stronger gates are for the drive of long nets, such as the
+stronger cell that a new gate of release 1.1's revision needed for slew.
+
+Spares count for nothing toward the utilization target. The floorplan
+check reports utilization with and without them.
 
 Power
 -----

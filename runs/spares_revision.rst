@@ -1,0 +1,204 @@
+Spare cells and the revision in metal
+=====================================
+
+Release 1.1's base had no spare cells, so its end-of-utterance revision
+added 266 cells and moved 11, and would have needed every mask again after
+tapeout. Layout ``route-13`` (commit 7ee2185, the base of the closing run
+``signoff-8``) carries 2,701 spare cells, and the revision is rebuilt on it
+by a script that rewires spares in the metal and via layers alone. The script
+adds, removes, moves and resizes no cell, fill included. The revision misses
+setup at the slow corner, by 5.0 ns on the script's own estimate, and is not
+signed off.
+
+Spare plan
+----------
+
+The specification's section Spare cells gives the kinds, counts and places.
+The floorplan check on the stitched design of ``route-13``:
+
+.. code-block:: text
+
+   region                cells um2   spares um2     rows um2     util  with spares
+   lane_band                669441         7387      1043044    64.2%        64.9%
+   hub                       50849         7938       507149    10.0%        11.6%
+   northwest_channel         26857         3304       119079    22.6%        25.3%
+   overall                 1259623        22495      2839598    44.4%        45.2%  (target 55%, spares left out)
+   spare cells: 2701
+
+The 2,701 spares (217 flops, 38 ties) are 2.3% of the base's 115,112 cells
+and take 0.022 mm2. Global route overflow was 2,435 tracks, against 2,545 in
+release 1.1.
+
+The revision's patch
+--------------------
+
+``flow/eco_patch.tcl`` takes the revision's netlist into a scratch copy of
+the routed base. The layout tool's netlist update reports 5 registers that
+come, 8 that change kind, and about 200 new gates. The script writes the
+change by signal, and takes in the 84 base gates whose inputs change, since
+without them the patch ran back and forth between spares and base gates (an
+earlier trial's worst path crossed between the pool and base gates eight
+times). The patch is then mapped onto the spare kinds for speed against a
+2 ns clock. The need of ``route-13``, against the pool within reach:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - need
+     - pool
+     - pool over need
+   * - ``nand2_1``
+     - 71
+     - 190
+     - 2.7
+   * - ``inv_1``
+     - 58
+     - 170
+     - 2.9
+   * - ``nor2_1``
+     - 44
+     - 100
+     - 2.3
+   * - ``o21ai_1``
+     - 41
+     - 140
+     - 3.4
+   * - ``a21oi_1``
+     - 23
+     - 90
+     - 3.9
+   * - ``nand3_1``
+     - 18
+     - 30
+     - **1.7**
+   * - ``o22ai_1``, ``a22oi_1``
+     - 14, 11
+     - 40, 30
+     - 2.9, 2.7
+   * - ``nor3_1``, ``xnor2_1``, ``xor2_1``
+     - 10, 9, 7
+     - 30, 30, 30
+     - 3.0, 3.3, 4.3
+   * - ``buf_4``
+     - 8
+     - 100
+     - 12
+   * - ``sdfrtp_1``: free clock, stream gates
+     - 3, 1 + 1
+     - 10, 9 + 10
+     - 3.3, 9
+   * - ``sdfstp_1``: stream gates
+     - 4 + 4
+     - 9 + 10
+     - 2.3
+
+The mapping follows the base netlist, and on the four bases of the trials
+the count of one kind moved by up to half (``nand2_1`` 49 to 76). The pool
+was sized at about two and a half times the largest need seen, but
+``nand3_1`` rose from 10 to 18 on ``route-13`` and stands at 1.7 times its
+need, below the plan's factor of two. The drive repairs below took 140 of
+the pool's 200 buffers.
+
+Building the revision
+---------------------
+
+The script places each new cell on the free spare of its kind with the least
+wire to its placed neighbours, and repairs drive with spares: before routing
+on nets longer than 120 um (weak spares) or lengthened by over 150 um (base
+nets), and after routing in four rounds on the drivers of failing setup
+paths whose slew exceeds 0.5 ns. Trials on the trial bases, worst setup
+slack and total at ss in mode ``func`` on the global routing estimate of the
+routed revision:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change
+     - WNS (ns)
+     - TNS (ns)
+   * - 1
+     - each new cell on the spare nearest the mean place of its neighbours
+     - -19.81
+     - -1,149
+   * - 2
+     - cells taken in the order of how much of their surroundings is placed
+     - -12.08
+     - -991
+   * - 3
+     - the spare with the least wire to the neighbours; stronger spares and buffers on long nets before routing
+     - -6.96
+     - -444
+   * - 4
+     - four routed rounds of drive repair on failing paths
+     - -4.32
+     - -296
+   * - 5
+     - base gates with changed inputs taken into the patch
+     - -4.10
+     - -275
+   * - ``route-13``
+     - pool at two and a half times the need, with 200 buffers; hold repair with spare delay cells
+     - -5.01
+     - -347
+
+Each trial ran on a base of its own, since the spare plan changed with it,
+and the figures move by about 2 ns between bases for the same script. Hold
+closes: the one miss, at a new register's data input, took a spare delay
+cell.
+
+Why setup is missed
+-------------------
+
+The worst endpoints are the chunk sequencer's restart and pass registers and
+the ring controls, about 70 of them 4 to 6 ns short. Their paths run from the
+spare flops that now hold ``top``, through the changed pass-start logic and
+the base's comparators and sequencer logic, 25 to 30 stages in all. In the
+base the same endpoints have about 1 ns of slack (``fwd_info_count[1]``: 13.8
+ns arrival against 19.2 ns in the revision). The revision adds four to six
+stages of spares, and its spares sit 50 to 200 um from the base gates that
+they feed, so stages that cost 0.2 to 0.4 ns in the base cost 0.5 to 1.5 ns
+with the extra wire on a weak drive. The restart registers sit beside the
+register port, 1.1 mm west of the pool, and every path to them crosses that
+distance on spare buffers. Release 1.1's revision met the same paths with
++0.189 ns because the tool placed and sized each new cell where it served
+and resized base cells, which a metal-only change cannot.
+
+Masks
+-----
+
+The revision rewires 955 to 966 nets on the trials, twice the nets that it
+touches, because the router moves neighbouring wires, clock nets among them,
+on every routing layer to make way. Holding the touched nets below met4 cut
+the revision's met4 segments from 907 to 283 on a trial, but did not remove
+them. The change therefore needs the masks li1, mcon, met1, via, met2, via2,
+met3, via3 and met4; via4, met5 and every layer below li1 keep the base's.
+Keeping met4 and via3 would need the held nets written as fixed wires in a
+scratch copy and the patch's wires spliced back into the base, which was not
+done.
+
+Failing case
+------------
+
+``make eco-spares-selftest`` runs the script on a patch that asks for ten
+copies of each new register. It stops before any edit:
+
+.. code-block:: text
+
+   the spares within 600.0 um of the patch cannot cover it:
+     sky130_fd_sc_hd__sdfrtp_1 on port clk_core: 25 more needed
+     sky130_fd_sc_hd__sdfstp_1 on gate u_mic_gate.u_cell: 37 more needed
+     sky130_fd_sc_hd__sdfstp_1 on gate u_pen_gate.u_cell: 37 more needed
+
+Open
+----
+
+- Setup of the revision at ss, 5.0 ns short on the script's estimate, for the
+  cause above. Closing it needs spares that can stand where release 1.1's
+  tool put the new cells: a denser pool spread along the comparators and the
+  sequencer rather than in rings around the units' centres, the pass-start
+  logic of both streams among the ``top`` registers, and a pool beside the
+  restart registers that takes their whole cone.
+- ``nand3_1`` in the pool at 1.7 times its need.
+- met4 and via3 in the change's masks.
