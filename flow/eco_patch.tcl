@@ -39,9 +39,57 @@ proc driver_of {net prefix_of} {
   return none
 }
 
+# repeaters of the chains: buffers and inverters whose loads are scan inputs,
+# chain port buffers or other such repeaters
+proc is_repeater {inst} {
+  set terms [lmap term [[$inst getMaster] getMTerms] {expr {[$term getSigType] eq "SIGNAL" ? [$term getName] : [continue]}}]
+  expr {[lsort $terms] in {{A X} {A Y}}}
+}
+set chain_cells {}
+set queue {}
+foreach inst [$block getInsts] {
+  if {[string match scan_*_buffer_* [$inst getName]]} {
+    dict set chain_cells [$inst getName] 1
+    lappend queue [[$inst findITerm A] getNet]
+  }
+  set scan_input [$inst findITerm SCD]
+  if {$scan_input ne "NULL"} {
+    lappend queue [$scan_input getNet]
+  }
+}
+while {[llength $queue] > 0} {
+  set queue [lassign $queue net]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach pin [$net getITerms] {
+    if {![$pin isOutputSignal]} {
+      continue
+    }
+    set driver [$pin getInst]
+    if {[dict exists $chain_cells [$driver getName]] || ![is_repeater $driver]} {
+      continue
+    }
+    set only_chain 1
+    foreach load [$net getITerms] {
+      if {[$load isOutputSignal]} {
+        continue
+      }
+      if {[[$load getMTerm] getName] ne "SCD" && ![dict exists $chain_cells [[$load getInst] getName]]} {
+        set only_chain 0
+      }
+    }
+    if {$only_chain} {
+      dict set chain_cells [$driver getName] 1
+      lappend queue [[$driver findITerm A] getNet]
+    }
+  }
+}
+puts "chain repeaters: [dict size $chain_cells]"
+
 proc signal_pins {inst} {
   set pins {}
-  if {[string match scan_*_buffer_* [$inst getName]]} {
+  if {[dict exists $::chain_cells [$inst getName]]} {
     return {}
   }
   foreach pin [$inst getITerms] {
