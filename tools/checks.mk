@@ -97,7 +97,7 @@ equiv-final:
 equiv-eco: $(ECO_BUILD)/design.json
 	test -f $(ECO_BUILD)/final/final.v || { echo "no routed netlist of the revision: run make eco-layout"; exit 1; }
 	python3 tools/eqcheck.py --scan --spares --design $(ECO_BUILD)/design.json --netlist $(ECO_BUILD)/final/final.v \
-		--work $(CHECKS_DIR)/eqcheck_eco $(EQCHECK_OPTIONS)
+		--registers $(ECO_BUILD)/route/registers.txt --work $(CHECKS_DIR)/eqcheck_eco $(EQCHECK_OPTIONS)
 
 # The proof by function must not pass the base revision's routed netlist
 # against the revision's patched RTL, which differ. It takes about a quarter

@@ -28,6 +28,51 @@ def netlist_without_port(text, top, port):
     return text
 
 
+def verilog_name(name):
+    return name if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", name) else "\\" + name + " "
+
+
+def record_words(line):
+    """The two words of a line of the revision's register record, braces removed."""
+    return [word.replace("\\", "") for word in re.findall(r"\{([^}]*)\}|(\S+)", line) for word in word if word]
+
+
+def registers_on_spares(text, record):
+    """The copy's spare flops take the names of the registers that they hold.
+
+    A revision made on spares keeps each spare flop's own name. In the copy the
+    flop and its output net take the register's name, and a flop of the base
+    that had the same register name before steps aside under a name of its own.
+    """
+    count = 0
+    for line in Path(record).read_text().splitlines():
+        words = record_words(line)
+        if len(words) != 2:
+            continue
+        spare, register = words
+        base = re.sub(r"\$_\w+$", "", register)
+        cell = re.search(r"\n\s*sky130_fd_sc_hd__\w+\s+" + re.escape(spare) + r"\s*\((.*?)\);", text, re.S)
+        if not cell:
+            sys.exit(f"eqcheck: no spare flop {spare} in the netlist")
+        output = re.search(r"\.Q\(\s*(\S+?)\s*\)", cell.group(1))
+        if not output:
+            sys.exit(f"eqcheck: the spare flop {spare} drives no net")
+        for old in set(re.findall(re.escape("\\" + base + "$_") + r"\w+ ", text)):
+            if old != verilog_name(register):
+                text = text.replace(old, "\\" + base + "_base" + old[len(base) + 1:])
+        net = verilog_name(base)
+        text = text.replace(net, net[:-1] + "_base ") if net.startswith("\\") \
+            else re.sub(r"\b" + re.escape(net) + r"\b", net + "_base", text)
+        text = re.sub(r"(?<![\w\\])" + re.escape(output.group(1)) + r"(?!\w)", lambda match: net, text)
+        text = re.sub(r"(\n\s*sky130_fd_sc_hd__\w+\s+)" + re.escape(spare) + r"(\s*\()",
+                      lambda match: match.group(1) + verilog_name(register) + match.group(2), text)
+        count += 1
+    if count == 0:
+        sys.exit(f"eqcheck: no register in {record}")
+    print(f"eqcheck: {count} registers on spare flops named as in the RTL")
+    return text
+
+
 def main():
     parser = argparse.ArgumentParser(description="equivalence of a netlist and the RTL")
     parser.add_argument("--netlist", required=True)
@@ -39,6 +84,7 @@ def main():
     parser.add_argument("--scan-out", default="scan_out")
     parser.add_argument("--spares", action="store_true",
                         help="netlist with spare flops: registers paired by function in mode settled, not by name")
+    parser.add_argument("--registers", help="record of the registers that a revision made on spare flops")
     parser.add_argument("--gatesyn", default="gatesyn")
     parser.add_argument("--eqcheck", default="eqcheck")
     parser.add_argument("--threads", type=int, default=3)
@@ -78,6 +124,8 @@ def main():
     text = netlist.read_text()
     if arguments.scan:
         text = netlist_without_port(text, top, arguments.scan_out)
+    if arguments.registers:
+        text = registers_on_spares(text, arguments.registers)
     (inputs / "netlist.v").write_text(text)
 
     # job
