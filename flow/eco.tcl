@@ -693,6 +693,15 @@ dict for {id spare} $assigned {
 close $record
 puts "spares used: $used"
 
+# the revision's registers on spare flops, whose names the equivalence check
+# needs to pair them with the RTL
+set record [open $stage_dir/registers.txt w]
+foreach edit $flop_edits {
+  set name [lindex $edit 0]
+  puts $record [list [[dict get $assigned $name] getName] $name]
+}
+close $record
+
 # nothing placed differs from the base
 set changed {}
 foreach inst [$block getInsts] {
