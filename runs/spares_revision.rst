@@ -178,6 +178,25 @@ Keeping met4 and via3 would need the held nets written as fixed wires in a
 scratch copy and the patch's wires spliced back into the base, which was not
 done.
 
+Equivalence and scan
+--------------------
+
+The revision's new registers sit on spare flops that keep their own names,
+and the eight flops that held the old bits of ``top`` keep theirs, so the
+proof by function of the closing run found no relation for 209 registers of
+the RTL and ended without an answer after 819 s. Naming the spare flops' output
+nets alone after their registers changed nothing. With the spare flops
+themselves named after the registers that the script put on them, in the
+proof's copy only, and the old flops moved aside, the revision of a trial
+base was proved equivalent in 13 s (commit 6d278cf).
+
+The closing run's revision broke scan chains 3 and 5: their patterns came out
+2 and 11 shifts early, because buffers on scan links, whose inputs the
+revision's netlist had rewired, were taken into the patch with the gates.
+The patch now leaves out the 579 buffers and inverters that only carry scan
+links (commit 9e054a2), and the scan shift of a trial base's revision passed
+through all 16 chains.
+
 Failing case
 ------------
 
