@@ -197,6 +197,19 @@ The patch now leaves out the 579 buffers and inverters that only carry scan
 links (commit 9e054a2), and the scan shift of a trial base's revision passed
 through all 16 chains.
 
+The revision at commit 5690d0d
+------------------------------
+
+After the run, the revision script of commit 5690d0d was run on the release
+base ``route-13`` by hand, outside a whole run (the same steps as ``make
+eco-layout``, in a folder of its own). Its patch is mapped onto 322 gates;
+every kind now has at least twice its need in the pool (``nor2_1`` lowest, at
+2.3 times, and ``nand3_1`` at 2.5). It used 455 spares and changed no cell,
+touched 888 nets (273 met4 segments), and its routed netlist was proved
+equivalent to the patched RTL in 12 s, with the scan shift passing through
+all 16 chains. Setup at ss in mode ``func`` stays about 4.4 ns short on the
+script's estimate (worst ``u_rev_addr.run_write``, total -205 ns).
+
 Failing case
 ------------
 
@@ -219,5 +232,7 @@ Open
   sequencer rather than in rings around the units' centres, the pass-start
   logic of both streams among the ``top`` registers, and a pool beside the
   restart registers that takes their whole cone.
-- ``nand3_1`` in the pool at 1.7 times its need.
+- ``nand3_1`` stood at 1.7 times its need in the pool for the revision of
+  the closing run; the revision of commit 5690d0d needs 12, 2.5 times less
+  than the pool holds.
 - met4 and via3 in the change's masks.

@@ -1,0 +1,84 @@
+Closing whole run of the release 1.2 work
+=========================================
+
+``make signoff`` ran from a clean checkout of commit 7ee2185, with ``build/``
+a link to a new, empty folder, and was brought to commit 23f281a while it
+built, which changed only the revision's route stage and sign-off
+configuration; the base stages ran again on the changed settings file and
+came out as before. It rebuilt both revisions from the RTL to GDS, ran the
+sign-off command with ``--record`` on ``signoff/blstm_enc.toml`` (run
+``signoff-8``, base layout ``route-13`` with 2,701 spare cells) and on
+``signoff/blstm_enc_eco.toml`` (run ``eco-6``, the revision made on the
+spares), and then the project's own checks.
+
+Base revision
+-------------
+
+.. code-block:: text
+
+   FAIL  antenna      0 of 1 items passed, 355 s
+           fail nets: 1 nets break an antenna rule: net28470 on met3 at u_rev.u_bank[1].u_macro/csb1 (ratio 2056.53, at most 400.00)
+   FAIL  electrical   17 of 19 items passed, 618 s
+           fail slew/func/ss_100C_1v60: 3 pins over; worst antload114/A 0.8349 ns (at most 0.75), u_fwd.save_data[12]$_DFF_P_/D 0.8349 ns (at most 0.75)
+   FAIL  clocks       15 of 16 items passed, 1110 s
+           fail port_skew/func/ss_100C_1v60/clk_core: 0.7791 ns (at most 0.5), u_rev.bank_din[23]$_DFF_P_/CLK at 6.977, mean 6.198; 2 of 210 port registers over
+   OPEN  mutants      1 of 2 items passed, 2691 s
+   PASS  drc          3 of 3 items passed, 4336 s
+   SIGNOFF FAIL blstm_enc (not signed off): 25 passed; failed: antenna, clocks, electrical; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
+
+Every other check passed, among them slack in both modes at every corner,
+equivalence and the RTL match with the spare flops in the netlist, LVS and
+DRC. The three failures are new with this layout and were not in
+``signoff/pending`` at the run's commit; they are listed now with their
+causes.
+
+- Antenna: the chip select of reverse bank 1 is routed on met3 with a side
+  area 5 times the rule over the pin's gate area. The route stage's own
+  antenna check passes the net, so nothing repaired it.
+- Slew: one net behind an antenna load cell, 0.085 ns over the limit at ss.
+  The flow's electrical report lists it without failing.
+- Port register skew: the reverse banks' write data registers arrive 0.78 ns
+  after the registers' mean at ss. The spare flops joined the tree's sinks,
+  and the tree builder padded the root registers' branches with chains of
+  small buffers that come out late on the extraction (register skew 0.939 ns
+  against 0.599 ns in release 1.1).
+
+Each needs a scripted repair on the routed database, which has not been
+written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``signoff-7`` (release 1.1)
+     - ``signoff-8``
+   * - setup slack, worst at ss (func)
+     - +0.324 ns
+     - +0.564 ns
+   * - setup slack, worst of the run
+     - +0.324 ns
+     - +0.448 ns
+   * - hold slack, worst
+     - +0.087 ns
+     - +0.090 ns
+   * - static drop, worst rail
+     - 0.22% (4.0 mV at 328.6 mW)
+     - 0.23% (4.07 mV at 331.6 mW)
+   * - cell area
+     - 1,425,107 um2
+     - 1,449,100 um2
+   * - DRC, LVS
+     - clean
+     - clean
+   * - mutants caught
+     - 25 of 30
+     - 25 of 30
+   * - verdict
+     - SIGNOFF OPEN (mutants)
+     - SIGNOFF FAIL (antenna, clocks, electrical; mutants open)
+
+The project's own checks on the base, run beside the sign-off on the same
+build: the scan shift passed through all 16 chains, the four-state reset
+simulation passed, the floorplan check passed (44.4% without spares, 45.2%
+with them), and the proof by function found the routed netlist equivalent
+to the RTL in 14 s.
