@@ -46,3 +46,12 @@ signoff-7,e0698be,signoff,0.324,0.0,0.087,2545,0,1425107,signoff_7.rst
 eco-5,e0698be,signoff,0.189,0.0,0.087,,0,1426532,signoff_7.rst
 release-base-2,e0698be,release,0.324,0.0,0.087,2545,0,1425107,signoff_7.rst
 release-eco-2,e0698be,release,0.189,0.0,0.087,,0,1426532,signoff_7.rst
+eco-t1,0057b10 (working copy),revision on spares,-19.81,-1148.83,,,0,,spares_revision.rst
+eco-t3,2b0f659 (working copy),revision on spares,-6.96,-443.63,,,0,,spares_revision.rst
+eco-t4,2b0f659 (working copy),revision on spares,-4.32,-295.83,,,0,,spares_revision.rst
+eco-t5,9abf9d7 (working copy),revision on spares,-4.10,-275.37,,,0,,spares_revision.rst
+clock-4,0057b10 (working copy),global route,0.11,,0.11,1834,,,clock_clones.rst
+clock-6,0057b10 (working copy),global route,0.07,,0.12,2111,,,clock_clones.rst
+route-13,7ee2185,route,0.564,0.0,0.090,2435,0,,spares_revision.rst
+signoff-8,23f281a,signoff,0.448,0.0,0.090,2435,0,1449100,signoff_8.rst
+eco-7,5690d0d,revision on spares (by hand on route-13),-4.36,-204.84,0.0,,0,,spares_revision.rst
