@@ -14,13 +14,14 @@ gds = "$layout/final/final.gds"
 
 # The revision is a script on the routed base database that rewires spare
 # cells in the metal and via layers alone. Every cell, the fill included,
-# keeps its type and place, and the clock tree stays as it is. The router
-# moves neighbouring wires on every routing layer to make way, so the change
-# rewires li1 to met4 and their cuts; via4 and met5 keep the base's masks.
+# keeps its type and place, and the clock tree stays as it is. The check holds
+# the layers named here unchanged: the change rewires li1 to met4 and their
+# cuts, since the router moves neighbouring wires on every routing layer to
+# make way, and leaves via4 and met5 as they are.
 [frozen]
 start = "$base/final/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
-layers = ["li1", "mcon", "met1", "via", "met2", "via2", "met3", "via3", "met4"]
+layers = ["via4", "met5"]
 
 # at most 300 cells added or moved
 [[goal]]
