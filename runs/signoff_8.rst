@@ -82,3 +82,51 @@ build: the scan shift passed through all 16 chains, the four-state reset
 simulation passed, the floorplan check passed (44.4% without spares, 45.2%
 with them), and the proof by function found the routed netlist equivalent
 to the RTL in 14 s.
+
+Revision
+--------
+
+Run ``eco-6`` read the revision that the script of commit 23f281a made on the
+spares of ``route-13`` (455 spares used, no cell added, moved or resized).
+The run had not finished DRC, LVS and the mutants when the session stopped
+it, so it has no verdict; what it had judged:
+
+.. code-block:: text
+
+   FAIL  antenna      0 of 1 items passed, 292 s      (the base's net28470)
+   FAIL  electrical   12 of 19 items passed, 585 s
+           fail slew/func/ss_100C_1v60: 225 pins over; worst spare_northwest_channel_2_0_nor2_1_0/B 1.956 ns (at most 0.75)
+           fail port_buffers: 1 ports meet logic with no buffer or pad between: s_axis_tlast
+   FAIL  slack        39 of 45 items passed, 614 s
+           fail setup/func/ss_100C_1v60: -4.8831 ns (at least 0), u_axis_in.beat_index[1]$_DFFE_PP0P_/Q to u_rev_addr.run_last$_DFFE_PP0P_/D; 157 of 43120 endpoints miss
+           fail hold/func/ss_100C_1v60: -0.11717 ns (at least 0), s_axis_tlast to spare_pool_0_sdfrtp_1_0/D
+   FAIL  frozen       7 of 16 items passed, 861 s     (layers li1 to met4 named in the table, each changed)
+   FAIL  clocks       15 of 16 items passed, 1076 s   (the base's port register skew)
+   FAIL  equiv        4 of 6 items passed, 2011 s
+           fail registers: 130 of 17739 registers' next states differ from the synthesised netlist
+           fail resets: 8 of 17712 registers' resets and sets differ from the synthesised netlist: u_rev_addr.g_stream[0].top[2], ...
+   FAIL  rtl          4 of 6 items passed, 2254 s
+
+Passed: lock, design, size, bench, structure, grid, crossings, coverage,
+placement, macros, parasitics, corners, exceptions, constrained, sdc,
+routing, power, gatesim and ir. The frozen check passed its keep items,
+placement and base layers among them, with no exception; it failed the
+layers that its table named, since it holds those unchanged, and with the
+table naming via4 and met5 (commit 619ec4a) the frozen check alone on the
+same layout passed 9 of 9 items.
+
+Sign-off's equiv and rtl pair registers by name. The 8 bits of ``top`` whose
+reset value turns to 1 live on set-type spare flops, while the reset-type
+flops that held them keep their names and their old cones, so the names pair
+with the dead flops. The project's own proof, which names each spare flop
+after the register that it holds in its copy (commit 6d278cf), proved the
+revision of commit 5690d0d on the same base equivalent in 12 s, but it does
+not stand in for the sign-off's match by name.
+
+The revision of this run also broke scan chains 3 and 5; commit 9e054a2
+fixed that (run record Spare cells and the revision in metal).
+
+Not run: the project's own checks that ``make signoff`` runs after the
+sign-off (stopped with the run); they were run by hand on the base (scan,
+four-state, floorplan, equivalence) and on the revision of commit 5690d0d
+(scan and equivalence), as recorded above and in that run record.
