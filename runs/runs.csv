@@ -55,3 +55,4 @@ clock-6,0057b10 (working copy),global route,0.07,,0.12,2111,,,clock_clones.rst
 route-13,7ee2185,route,0.564,0.0,0.090,2435,0,,spares_revision.rst
 signoff-8,23f281a,signoff,0.448,0.0,0.090,2435,0,1449100,signoff_8.rst
 eco-7,5690d0d,revision on spares (by hand on route-13),-4.36,-204.84,0.0,,0,,spares_revision.rst
+eco-6,23f281a,signoff,-4.883,-321.9,-0.117,,0,1449100,signoff_8.rst

@@ -88,8 +88,7 @@ Revision
 
 Run ``eco-6`` read the revision that the script of commit 23f281a made on the
 spares of ``route-13`` (455 spares used, no cell added, moved or resized).
-The run had not finished DRC, LVS and the mutants when the session stopped
-it, so it has no verdict; what it had judged:
+It ended SIGNOFF FAIL:
 
 .. code-block:: text
 
@@ -106,10 +105,15 @@ it, so it has no verdict; what it had judged:
            fail registers: 130 of 17739 registers' next states differ from the synthesised netlist
            fail resets: 8 of 17712 registers' resets and sets differ from the synthesised netlist: u_rev_addr.g_stream[0].top[2], ...
    FAIL  rtl          4 of 6 items passed, 2254 s
+   PASS  mutants      2 of 2 items passed, 2432 s
+   PASS  drc          3 of 3 items passed, 4283 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF FAIL blstm_enc-eco (not signed off): 23 passed; failed: equiv, rtl, frozen, antenna, slack, clocks, electrical; not applicable: rebuilt, levels, faults, record
 
 Passed: lock, design, size, bench, structure, grid, crossings, coverage,
 placement, macros, parasitics, corners, exceptions, constrained, sdc,
-routing, power, gatesim and ir. The frozen check passed its keep items,
+routing, power, gatesim, ir, mutants, LVS, DRC and the goals, the revision's
+cells added and moved among them at 0 (``eco_cells``). The frozen check passed its keep items,
 placement and base layers among them, with no exception; it failed the
 layers that its table named, since it holds those unchanged, and with the
 table naming via4 and met5 (commit 619ec4a) the frozen check alone on the
@@ -127,6 +131,6 @@ The revision of this run also broke scan chains 3 and 5; commit 9e054a2
 fixed that (run record Spare cells and the revision in metal).
 
 Not run: the project's own checks that ``make signoff`` runs after the
-sign-off (stopped with the run); they were run by hand on the base (scan,
+sign-off, which the session stopped at their start; they were run by hand on the base (scan,
 four-state, floorplan, equivalence) and on the revision of commit 5690d0d
 (scan and equivalence), as recorded above and in that run record.
