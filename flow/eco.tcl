@@ -462,11 +462,22 @@ proc is_used_spare {inst} {
   expr {[lsearch -exact [dict values $::assigned] $inst] >= 0}
 }
 
+# a spare repeater put in ahead of the given loads of a net
+proc insert_repeater {repeater net loads} {
+  set output [odb::dbNet_create $::block eco_[$repeater getName]_X]
+  connect_pin $repeater A $net
+  touch $output
+  [$repeater findITerm X] connect $output
+  foreach pin $loads {
+    connect_pin [$pin getInst] [[$pin getMTerm] getName] $output
+  }
+}
+
 # one fix on the net that a driver drives: a stronger spare, else a buffer
 set stronger {}
 set buffered {}
 proc strengthen {driver} {
-  global assigned block swap_reach weak_span spare_buffers stronger buffered
+  global assigned swap_reach weak_span spare_buffers stronger buffered
   set inst [$driver getInst]
   set net [$driver getNet]
   set master [[$inst getMaster] getName]
@@ -518,13 +529,7 @@ proc strengthen {driver} {
   if {$buffer eq ""} {
     return 0
   }
-  set output [odb::dbNet_create $block eco_[$buffer getName]_X]
-  connect_pin $buffer A $net
-  touch $output
-  [$buffer findITerm X] connect $output
-  foreach pin $far {
-    connect_pin [$pin getInst] [[$pin getMTerm] getName] $output
-  }
+  insert_repeater $buffer $net $far
   dict set assigned buffer_[$buffer getName] $buffer
   lappend buffered "[$net getName] by [$buffer getName] to [llength $far] loads"
   return 1
@@ -628,7 +633,7 @@ proc hold_pins {report} {
   dict values $pins
 }
 proc delay_pin {pin} {
-  global block swap_reach spare_delay buffered
+  global swap_reach spare_delay buffered
   set net [$pin getNet]
   set inst [$pin getInst]
   if {![is_used_spare $inst] && !([dict exists $::patch_pins [$net getName]]
@@ -639,11 +644,7 @@ proc delay_pin {pin} {
   if {$delay eq ""} {
     return 0
   }
-  set output [odb::dbNet_create $block eco_[$delay getName]_X]
-  connect_pin $delay A $net
-  touch $output
-  [$delay findITerm X] connect $output
-  connect_pin $inst [[$pin getMTerm] getName] $output
+  insert_repeater $delay $net [list $pin]
   dict set ::assigned delay_[$delay getName] $delay
   lappend buffered "[$net getName] delayed by [$delay getName] at [$inst getName]"
   return 1
