@@ -11,6 +11,7 @@ KLAYOUT ?= klayout
 export BUILD_DIR := $(BUILD)
 export NETLIST := $(SYNTH_NETLIST)
 export THREADS
+export OPENROAD
 
 SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_LEFS := $(foreach sram,$(SRAMS),$(VIEWS)/$(sram).lef)
@@ -39,8 +40,8 @@ TIMING_INPUTS := flow/settings.tcl flow/timing.tcl $(FUNC_SDC) $(SHIFT_SDC) /opt
 STITCH_INPUTS := $(BUILD)/place/place.odb flow/stitch.tcl flow/spares.tcl flow/settings.tcl $(FUNC_SDC) /opt/signoff/sdc.tcl \
 	$(SLOW_LIB) $(SRAM_LIBS)
 CTS_INPUTS := $(BUILD)/stitch/stitch.odb flow/cts.tcl $(TIMING_INPUTS)
-GRT_INPUTS := $(BUILD)/cts/cts.odb flow/grt.tcl $(TIMING_INPUTS)
-ROUTE_INPUTS := $(BUILD)/grt/grt.odb $(BUILD)/grt/congestion.txt flow/route.tcl flow/detail_steps.tcl $(TIMING_INPUTS) tools/pnr_hooks.tcl
+GRT_INPUTS := $(BUILD)/cts/cts.odb flow/grt.tcl flow/clock_balance.tcl $(TIMING_INPUTS)
+ROUTE_INPUTS := $(BUILD)/grt/grt.odb $(BUILD)/grt/congestion.txt flow/route.tcl flow/antenna_check.tcl flow/detail_steps.tcl $(TIMING_INPUTS) tools/pnr_hooks.tcl
 FINAL_INPUTS := $(BUILD)/route/route.odb flow/final.tcl $(TIMING_INPUTS)
 
 .DEFAULT_GOAL := all

@@ -35,6 +35,8 @@ proc repair_electrical {} {
   set_mode func
 }
 
+source [file join [file dirname [info script]] clock_balance.tcl]
+
 read_constraints -global_routing
 global_route -start_incremental
 repair_electrical
@@ -52,7 +54,14 @@ detailed_placement
 global_route -end_incremental
 
 # antennas
+# The repair's load gates and buffers add load to nets that were repaired for
+# slew before, so their drivers are repaired once more.
 repair_antennas $antenna_diode -ratio_margin $antenna_margin
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_electrical
+detailed_placement
+global_route -end_incremental
 estimate_parasitics -global_routing
 check_antennas -report_file $stage_dir/antennas.rpt
 check_placement

@@ -206,6 +206,12 @@ set clock_trunk_spacing 1200
 # slew limit at every clock pin, registers and macros, at the typical corner
 set clock_pin_slew 0.150
 set cts_max_skew 0.15
+# Branches of the tree that end later than this after the mean arrival on the
+# global routes lose padding buffers, in passes. A buffer behind a slow input
+# edge is kept, since the next one would take its delay over.
+set clock_balance_target 0.2
+set clock_balance_passes 6
+set clock_balance_slew 0.3
 set setup_margin 0.05
 set hold_margin 0.1
 

@@ -347,6 +347,24 @@ dict for {index entry} [lsort -integer -stride 2 $chains] {
 }
 close $chain_file
 
+# unread inputs
+# An input that the base leaves unread (s_axis_tlast) gets a buffer beside its
+# pin with its output open, kept through every repair like a spare gate, so
+# that a change in metal can take the input through a port buffer.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [llength [$net getITerms]] > 0} {
+    continue
+  }
+  set name [regsub -all {\W+} [$bterm getName] _]
+  set buffer [odb::dbInst_create $block $port_buffer ${name}_buffer]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect [odb::dbNet_create $block ${name}_buffered]
+  place_beside $buffer $bterm
+  $buffer setDoNotTouch 1
+  puts "unread input [$bterm getName]: buffer [$buffer getName] with its output open"
+}
+
 # legalization and repair
 # The buffers and the new scan wires are sized and legalized here, and
 # scan_en keeps the tree that placement gave it.
