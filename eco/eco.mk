@@ -27,7 +27,7 @@ eco-synth: $(ECO_BUILD)/rtl.applied
 # the revision's netlist with the base scan chains, then the script on the routed base database
 # The synthesis runs in a make of its own, since its netlist rule belongs to the tool's include.
 eco-layout: eco-synth
-	$(MAKE) --no-print-directory $(ECO_BUILD)/final/final.gds \
+	$(MAKE) --no-print-directory $(ECO_BUILD)/final/final.gds $(ECO_SYNTH_DIR)/synth_spares.v \
 		$(foreach corner,$(TIMING_CORNERS),$(ECO_BUILD)/final/timing_func_$(corner).log $(ECO_BUILD)/final/timing_shift_$(corner).log)
 
 $(ECO_BUILD)/netlist/target.v: $(ECO_SYNTH_DIR)/synth.v $(BUILD)/stitch/chains.txt flow/eco_netlist.tcl \
@@ -67,6 +67,11 @@ $(ECO_BUILD)/route/route.odb: $(BUILD)/final/final.odb $(ECO_BUILD)/map/edits.tx
 	ECO_DIR=$(ECO_BUILD) $(PNR) -exit flow/eco.tcl > $(@D)/eco.log 2>&1 \
 		|| { tail -n 20 $(@D)/eco.log; exit 1; }
 	@cat $(@D)/spares_used.txt | wc -l
+
+# The synthesized revision with each new register named after the spare flop
+# that holds it, for the sign-off's comparison, which pairs registers by name.
+$(ECO_SYNTH_DIR)/synth_spares.v: $(ECO_SYNTH_DIR)/synth.v $(ECO_BUILD)/route/route.odb eco/spare_names.py
+	python3 eco/spare_names.py $< $(ECO_BUILD)/route/registers.txt $@
 
 $(ECO_BUILD)/final/final.odb: $(ECO_BUILD)/route/route.odb flow/final.tcl $(TIMING_INPUTS)
 	@mkdir -p $(@D)

@@ -7,8 +7,11 @@ patience = 3
 layout = "build/eco"
 base = "build/blstm_enc"
 
+# The synthesized revision with each new register, and each register whose
+# reset value changes, named after the spare flop that holds it, since the
+# flops of the base keep their names in a change in metal.
 [files]
-synth = "$layout/synth/synth.v"
+synth = "$layout/synth/synth_spares.v"
 def = "$layout/final/final.def"
 gds = "$layout/final/final.gds"
 
@@ -107,4 +110,8 @@ reason = "the response is held in the core until the request falls, and is loade
 [[retimed]]
 registers = ["u_out_align.*"]
 reason = "synthesis joins the output streamer's tag registers, which hold equal values from reset on; the equivalence check proves the final netlist equal to the RTL register by register"
+
+[[retimed]]
+registers = ["u_rev_addr.g_stream[*].top[*]"]
+reason = "the bits of the frame count whose reset value turns to 1 move to spare set flops, while the reset flops that held them keep their names, since a change in metal renames no cell; the comparison with the synthesized revision pairs them by the spare names"
 
