@@ -56,3 +56,5 @@ route-13,7ee2185,route,0.564,0.0,0.090,2435,0,,spares_revision.rst
 signoff-8,23f281a,signoff,0.448,0.0,0.090,2435,0,1449100,signoff_8.rst
 eco-7,5690d0d,revision on spares (by hand on route-13),-4.36,-204.84,0.0,,0,,spares_revision.rst
 eco-6,23f281a,signoff,-4.883,-321.9,-0.117,,0,1449100,signoff_8.rst
+route-14,cd5db81 (working copy),route,,,,2357,0,,base_repairs.rst
+route-15,122f74d,route,0.385,0.0,0.078,2242,0,,base_repairs.rst
