@@ -179,39 +179,52 @@ proc mean_place {places} {
 
 # spares for the new cells
 # Cells are taken in the order of how much of their surroundings is known,
-# and each takes the free spare of its type with the least wire to its known
-# neighbours, within the reach of their mean place; a register's spare must
-# have its clock from the same gate or port. The patch fails as a whole, with what it lacks, if any
-# cell finds none within the reach.
+# and each takes the free spare of its function with the least wire to its
+# known neighbours, within the reach of their mean place; a register's spare
+# must have its clock from the same gate or port. Drive strengths of one
+# function share their pins, so any of them serves. The patch fails as a
+# whole, with what it lacks, if any cell finds none within the reach.
 set reach [expr {$spare_eco_reach * $dbu}]
 set assigned {}
 set missing {}
+proc family_of {master} {
+  regsub {_\d+$} $master {} family
+  return $family
+}
+proc family_masters {pool master} {
+  set family [family_of $master]
+  lmap candidate [dict keys $pool] {expr {[family_of $candidate] eq $family ? $candidate : [continue]}}
+}
 proc take_spare {pool_name master places clock} {
   upvar #0 $pool_name pool
-  if {![dict exists $pool $master]} {
-    return {}
-  }
+  set masters [family_masters $pool $master]
   lassign [mean_place $places] x y
   set best {}
-  set index 0
-  foreach entry [dict get $pool $master] {
-    lassign $entry inst sx sy source
-    if {abs($sx - $x) + abs($sy - $y) <= $::reach && ($clock eq "" || $source eq $clock)} {
-      set cost 0
-      foreach place $places {
-        set cost [expr {$cost + abs($sx - [lindex $place 0]) + abs($sy - [lindex $place 1])}]
-      }
-      if {$best eq "" || $cost < [lindex $best 0]} {
-        set best [list $cost $index $inst]
-      }
+  foreach candidate $masters {
+    if {![dict exists $pool $candidate]} {
+      continue
     }
-    incr index
+    set index 0
+    foreach entry [dict get $pool $candidate] {
+      lassign $entry inst sx sy source
+      if {abs($sx - $x) + abs($sy - $y) <= $::reach && ($clock eq "" || $source eq $clock)} {
+        set cost 0
+        foreach place $places {
+          set cost [expr {$cost + abs($sx - [lindex $place 0]) + abs($sy - [lindex $place 1])}]
+        }
+        if {$best eq "" || $cost < [lindex $best 0]} {
+          set best [list $cost $candidate $index $inst]
+        }
+      }
+      incr index
+    }
   }
   if {$best eq ""} {
     return {}
   }
-  dict set pool $master [lreplace [dict get $pool $master] [lindex $best 1] [lindex $best 1]]
-  return [lindex $best 2]
+  lassign $best cost candidate index inst
+  dict set pool $candidate [lreplace [dict get $pool $candidate] $index $index]
+  return $inst
 }
 proc flop_spare_type {master} {
   if {[regexp {__sdfstp} $master]} {
@@ -221,6 +234,9 @@ proc flop_spare_type {master} {
     return sky130_fd_sc_hd__sdfrtp_1
   }
   error "no spare type for the register type $master"
+}
+proc strength_of {master} {
+  expr {[regexp {_(\d+)$} $master -> strength] ? $strength : 1}
 }
 
 set open_cells [dict keys $new_cells]
@@ -254,7 +270,7 @@ while {[llength $open_cells] > 0} {
     set label "$type on $clock"
   } else {
     set spare [take_spare free_gates $master $places ""]
-    set label $master
+    set label [family_of $master]
   }
   if {$spare eq ""} {
     dict lappend missing $label $id
@@ -270,6 +286,192 @@ if {[dict size $missing] > 0} {
   }
   error "the spares within $spare_eco_reach um of the patch cannot cover it:\n[join $lines \n]"
 }
+
+# nets of the new cells, for the refinement below
+# Each signal that a new cell reads or drives is a net of pins: new cells,
+# whose places follow their spares, and fixed places of base cells and ports.
+# A base signal keeps the loads that it has in the base.
+set net_pins {}
+set cell_nets {}
+proc add_pin {signal pin} {
+  set key [list {*}$signal]
+  dict lappend ::net_pins $key $pin
+  if {[lindex $pin 0] eq "new"} {
+    dict lappend ::cell_nets [lindex $pin 1] $key
+  }
+}
+dict for {id cell} $new_cells {
+  lassign $cell kind master pins
+  dict for {pin signal} $pins {
+    if {$pin in {CLK RESET_B SET_B} || [lindex $signal 0] in {const none}} {
+      continue
+    }
+    add_pin $signal [list new $id]
+  }
+}
+foreach edit $load_edits {
+  lassign $edit inst_name pin signal
+  if {[lindex $signal 0] ni {const none}} {
+    add_pin $signal [list fixed {*}[centre_of [$block findInst $inst_name]]]
+  }
+}
+foreach edit $port_edits {
+  lassign $edit port_name signal
+  if {[lindex $signal 0] ni {const none}} {
+    add_pin $signal [list fixed {*}[neighbour_place [list port $port_name]]]
+  }
+}
+foreach key [dict keys $net_pins] {
+  switch [lindex $key 0] {
+    gate - flop {
+      add_pin $key [list new [lindex $key 1]]
+    }
+    cell {
+      set inst [$block findInst [lindex $key 1]]
+      set net [[$inst findITerm [lindex $key 2]] getNet]
+      if {$net eq "NULL"} {
+        add_pin $key [list fixed {*}[centre_of $inst]]
+      } else {
+        foreach pin [$net getITerms] {
+          add_pin $key [list fixed {*}[centre_of [$pin getInst]]]
+        }
+      }
+    }
+    port {
+      add_pin $key [list fixed {*}[neighbour_place $key]]
+    }
+  }
+}
+dict for {id keys} $cell_nets {
+  dict set cell_nets $id [lsort -unique $keys]
+}
+set net_weights {}
+
+# box of a net's pins other than one new cell
+proc other_box {key id} {
+  set box {}
+  foreach pin [dict get $::net_pins $key] {
+    if {[lindex $pin 0] eq "new"} {
+      if {[lindex $pin 1] eq $id || ![dict exists $::assigned [lindex $pin 1]]} {
+        continue
+      }
+      lassign [centre_of [dict get $::assigned [lindex $pin 1]]] x y
+    } else {
+      lassign $pin kind x y
+    }
+    if {$box eq ""} {
+      set box [list $x $y $x $y]
+    } else {
+      lassign $box x1 y1 x2 y2
+      set box [list [expr {min($x1, $x)}] [expr {min($y1, $y)}] [expr {max($x2, $x)}] [expr {max($y2, $y)}]]
+    }
+  }
+  return $box
+}
+
+# Each new cell in turn moves to the free spare of its function, or a
+# register to the free spare flop of its type and clock, that gives its nets
+# the least weighted wire. Weights come from the slack of each net once the
+# patch is timed.
+proc refine {passes radius} {
+  global assigned new_cells cell_nets net_weights free_gates free_flops
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    set moved 0
+    foreach id [lsort [dict keys $assigned]] {
+      if {![dict exists $cell_nets $id]} {
+        continue
+      }
+      set spare [dict get $assigned $id]
+      set boxes {}
+      foreach key [dict get $cell_nets $id] {
+        set box [other_box $key $id]
+        if {$box ne ""} {
+          set output [expr {[lindex $key 0] in {gate flop} && [lindex $key 1] eq $id}]
+          lappend boxes [list [expr {[dict exists $net_weights $key] ? [dict get $net_weights $key] : 1.0}] $output {*}$box]
+        }
+      }
+      if {[llength $boxes] == 0} {
+        continue
+      }
+      lassign [centre_of $spare] cx cy
+      set best_cost [box_cost $boxes $cx $cy [strength_of [[$spare getMaster] getName]]]
+      set best {}
+      lassign [dict get $new_cells $id] kind master pins
+      if {$kind eq "flop" && $::patch_connected} {
+        continue
+      }
+      if {$kind eq "flop"} {
+        set pool_name free_flops
+        set masters [family_masters $free_flops [[$spare getMaster] getName]]
+        set clock [dict get $pins CLK]
+      } else {
+        set pool_name free_gates
+        set masters [family_masters $free_gates $master]
+        set clock ""
+      }
+      upvar #0 $pool_name pool
+      foreach candidate $masters {
+        if {![dict exists $pool $candidate]} {
+          continue
+        }
+        set strength [strength_of $candidate]
+        set index 0
+        foreach entry [dict get $pool $candidate] {
+          lassign $entry inst sx sy source
+          if {abs($sx - $cx) + abs($sy - $cy) <= $radius && ($clock eq "" || $source eq $clock)} {
+            set cost [box_cost $boxes $sx $sy $strength]
+            if {$cost < $best_cost - 0.5 * $::dbu} {
+              set best_cost $cost
+              set best [list $candidate $index $inst]
+            }
+          }
+          incr index
+        }
+      }
+      if {$best eq ""} {
+        continue
+      }
+      lassign $best candidate index inst
+      set entry [lindex [dict get $pool $candidate] $index]
+      dict set pool $candidate [lreplace [dict get $pool $candidate] $index $index]
+      set old_master [[$spare getMaster] getName]
+      dict lappend pool $old_master [list $spare $cx $cy {*}[lrange $entry 3 end]]
+      dict set assigned $id $inst
+      incr moved
+    }
+    puts "refinement pass [expr {$pass + 1}]: $moved cells moved"
+    if {$moved == 0} {
+      break
+    }
+  }
+}
+# The wire that a cell drives counts again over its drive strength, as a
+# stand-in for the delay of charging it, so that long nets draw the
+# stronger spares.
+proc box_cost {boxes x y strength} {
+  set cost 0.0
+  foreach box $boxes {
+    lassign $box weight output x1 y1 x2 y2
+    set wire [expr {$weight * (max($x2, $x) - min($x1, $x) + max($y2, $y) - min($y1, $y))}]
+    set cost [expr {$cost + $wire + ($output ? $::spare_drive_weight * $wire / $strength : 0.0)}]
+  }
+  return $cost
+}
+proc assigned_wire {} {
+  set total 0.0
+  dict for {key pins} $::net_pins {
+    set box [other_box $key ""]
+    if {$box ne ""} {
+      lassign $box x1 y1 x2 y2
+      set total [expr {$total + $x2 - $x1 + $y2 - $y1}]
+    }
+  }
+  expr {$total / $::dbu}
+}
+set patch_connected 0
+puts [format "patch wire after the first pick: %.0f um" [assigned_wire]]
+refine $spare_refine_passes [expr {$spare_refine_radius * $dbu}]
+puts [format "patch wire after refinement: %.0f um" [assigned_wire]]
 
 # nets of the patch
 set touched {}
@@ -325,7 +527,15 @@ proc signal_net {signal place} {
       return [output_net [$::block findInst [lindex $signal 1]] [lindex $signal 2]]
     }
     port {
+      # an input that the base leaves unread has a kept buffer beside its pin
       set net [[$::block findBTerm [lindex $signal 1]] getNet]
+      set loads [lmap pin [$net getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]
+      if {[llength $loads] == 1} {
+        set buffer [[lindex $loads 0] getInst]
+        if {[$buffer isDoNotTouch] && [$buffer findITerm X] ne "NULL"} {
+          return [output_net $buffer X]
+        }
+      }
       touch $net
       return $net
     }
@@ -410,7 +620,7 @@ proc net_driver {net} {
   }
   return {}
 }
-proc release_spare {spare} {
+proc release_spare {spare {free 1}} {
   set master [[$spare getMaster] getName]
   regsub {^sky130_fd_sc_hd__} $master {} short
   regsub "_${short}_\\d+\$" [$spare getName] {} cluster
@@ -429,7 +639,9 @@ proc release_spare {spare} {
     }
   }
   touch $low
-  dict lappend ::free_gates $master [list $spare {*}[centre_of $spare]]
+  if {$free} {
+    dict lappend ::free_gates $master [list $spare {*}[centre_of $spare]]
+  }
 }
 proc nearest_free {masters place limit} {
   lassign $place x y
@@ -464,7 +676,11 @@ proc is_used_spare {inst} {
 
 # a spare repeater put in ahead of the given loads of a net
 proc insert_repeater {repeater net loads} {
-  set output [odb::dbNet_create $::block eco_[$repeater getName]_X]
+  set name eco_[$repeater getName]_X
+  for {set copy 1} {[$::block findNet $name] ne "NULL"} {incr copy} {
+    set name eco_[$repeater getName]_X_$copy
+  }
+  set output [odb::dbNet_create $::block $name]
   connect_pin $repeater A $net
   touch $output
   [$repeater findITerm X] connect $output
@@ -473,9 +689,66 @@ proc insert_repeater {repeater net loads} {
   }
 }
 
+# a used spare gate taken over by another free spare, pins and all
+proc relocate {spare better} {
+  foreach pin [$spare getITerms] {
+    if {[[$pin getMTerm] getSigType] eq "SIGNAL" && [$pin getNet] ne "NULL"} {
+      connect_pin $better [[$pin getMTerm] getName] [$pin getNet]
+    }
+  }
+  release_spare $spare 0
+}
+
+# stronger free spares of a gate's function near a place
+proc stronger_free {master place limit} {
+  if {![regexp {_(\d+)$} $master -> strength]} {
+    return {}
+  }
+  set masters {}
+  foreach candidate [family_masters $::free_gates $master] {
+    if {[regexp {_(\d+)$} $candidate -> other] && $other > $strength} {
+      lappend masters $candidate
+    }
+  }
+  nearest_free $masters $place $limit
+}
+
+# the free spare buffer with the least detour from a driver to its far loads
+proc detour_buffer {place far} {
+  lassign $place dx dy
+  lassign [mean_place [lmap pin $far {centre_of [$pin getInst]}]] lx ly
+  set direct [expr {abs($lx - $dx) + abs($ly - $dy)}]
+  set best {}
+  foreach master $::spare_buffers {
+    if {![dict exists $::free_gates $master]} {
+      continue
+    }
+    set index 0
+    foreach entry [dict get $::free_gates $master] {
+      lassign $entry inst bx by
+      set near [expr {abs($bx - $dx) + abs($by - $dy)}]
+      set detour [expr {$near + abs($lx - $bx) + abs($ly - $by) - $direct}]
+      if {$near <= $::swap_reach && $detour <= $::buffer_detour && ($best eq "" || $detour + $near < [lindex $best 0])} {
+        set best [list [expr {$detour + $near}] $master $index $inst]
+      }
+      incr index
+    }
+  }
+  if {$best eq ""} {
+    return {}
+  }
+  lassign $best cost master index inst
+  dict set ::free_gates $master [lreplace [dict get $::free_gates $master] $index $index]
+  return $inst
+}
+
 # one fix on the net that a driver drives: a stronger spare, else a buffer
+# A spare buffer that is still too weak takes a stronger one in its place
+# rather than another buffer behind it, since chains of buffers cost more
+# than they give.
 set stronger {}
 set buffered {}
+set buffer_of {}
 proc strengthen {driver} {
   global assigned swap_reach weak_span spare_buffers stronger buffered
   set inst [$driver getInst]
@@ -483,23 +756,33 @@ proc strengthen {driver} {
   set master [[$inst getMaster] getName]
   set spare [is_used_spare $inst]
   set long [expr {[net_span $net] > $::spare_long_span * $::dbu}]
-  if {$spare && !$long && [regexp {^(.*)_([12])$} $master -> family strength]} {
-    set better [nearest_free [lmap next {4 2} {expr {$next > $strength ? "${family}_$next" : [continue]}}] \
-      [centre_of $inst] $swap_reach]
+  set is_buffer [string match *__buf_* $master]
+  if {$spare && (!$long || $is_buffer)} {
+    set better [stronger_free $master [centre_of $inst] $::upsize_reach]
     if {$better ne ""} {
-      foreach pin [$inst getITerms] {
-        if {[[$pin getMTerm] getSigType] eq "SIGNAL" && [$pin getNet] ne "NULL"} {
-          connect_pin $better [[$pin getMTerm] getName] [$pin getNet]
-        }
-      }
-      release_spare $inst
+      relocate $inst $better
+      dict lappend ::free_gates $master [list $inst {*}[centre_of $inst]]
       dict for {id taken} $assigned {
         if {$taken eq $inst} {
           dict set assigned $id $better
         }
       }
+      dict for {name buffer} $::buffer_of {
+        if {$buffer eq $inst} {
+          dict set ::buffer_of $name $better
+        }
+      }
       lappend stronger "[$inst getName] to [$better getName]"
       return 1
+    }
+    if {$is_buffer} {
+      return 0
+    }
+  }
+  if {!$spare && [dict exists $::buffer_of [$net getName]]} {
+    set buffer [dict get $::buffer_of [$net getName]]
+    if {[[$buffer findITerm A] getNet] eq $net} {
+      return [strengthen [$buffer findITerm X]]
     }
   }
   set place [centre_of $inst]
@@ -525,19 +808,108 @@ proc strengthen {driver} {
   if {[llength $far] == 0} {
     return 0
   }
-  set buffer [nearest_free $spare_buffers $place $swap_reach]
+  set buffer [detour_buffer $place $far]
   if {$buffer eq ""} {
     return 0
   }
   insert_repeater $buffer $net $far
+  dict set ::buffer_of [$net getName] $buffer
   dict set assigned buffer_[$buffer getName] $buffer
   lappend buffered "[$net getName] by [$buffer getName] to [llength $far] loads"
   return 1
 }
 
+# timing-driven refinement
+# The connected patch is timed on wires estimated from placement, and the
+# nets of failing paths weigh more in the next refinement, so that the cells
+# of a slow path draw together. The gates follow their moves in the design.
+proc net_of_key {key} {
+  switch [lindex $key 0] {
+    gate - flop {
+      set spare [dict get $::assigned [lindex $key 1]]
+      set pin [$spare findITerm [expr {[lindex $key 0] eq "flop" ? "Q" : [lindex $key 2]}]]
+    }
+    cell {
+      set pin [[$::block findInst [lindex $key 1]] findITerm [lindex $key 2]]
+    }
+    port {
+      return [[$::block findBTerm [lindex $key 1]] getNet]
+    }
+    default {
+      return NULL
+    }
+  }
+  $pin getNet
+}
+proc net_slack {net} {
+  set worst {}
+  foreach pin [$net getITerms] {
+    set inst [$pin getInst]
+    if {![string match spare_* [$inst getName]] || [[$pin getMTerm] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set slack [get_property [get_pins [$inst getName]/[[$pin getMTerm] getName]] slack_max]
+    if {[string is double -strict $slack] && ($worst eq "" || $slack < $worst)} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+set patch_connected 1
+for {set round 1} {$round <= $spare_timing_rounds} {incr round} {
+  read_constraints -placement
+  set worst [worst_slack -max]
+  puts [format "timing-driven round %d: worst setup slack %.3f ns on placement estimates" $round $worst]
+  if {$worst >= $eco_slack_margin} {
+    break
+  }
+  set net_weights {}
+  foreach key [dict keys $net_pins] {
+    set net [net_of_key $key]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set slack [net_slack $net]
+    if {$slack eq ""} {
+      continue
+    }
+    set critical [expr {min(1.0, max(0.0, ($eco_slack_margin - $slack) / $spare_timing_scale))}]
+    dict set net_weights $key [expr {1.0 + $spare_timing_weight * $critical * $critical}]
+  }
+  set before $assigned
+  refine $spare_refine_passes [expr {$spare_refine_radius * $dbu}]
+
+  # every old spare is let go before any new one is wired, since a spare
+  # given up by one cell may be taken by another
+  set rewired {}
+  dict for {id spare} $assigned {
+    set old [dict get $before $id]
+    if {$old eq $spare} {
+      continue
+    }
+    set pins {}
+    foreach pin [$old getITerms] {
+      if {[[$pin getMTerm] getSigType] eq "SIGNAL" && [$pin getNet] ne "NULL"} {
+        lappend pins [[$pin getMTerm] getName] [$pin getNet]
+      }
+    }
+    lappend rewired [list $spare $pins]
+    release_spare $old 0
+  }
+  foreach entry $rewired {
+    lassign $entry spare pins
+    foreach {pin_name net} $pins {
+      connect_pin $spare $pin_name $net
+    }
+  }
+  puts "timing-driven round $round: [llength $rewired] cells moved"
+}
+
 set weak_span [expr {$spare_weak_span * $dbu}]
 set base_growth [expr {$spare_base_growth * $dbu}]
 set swap_reach [expr {$spare_swap_reach * $dbu}]
+set upsize_reach [expr {$spare_upsize_reach * $dbu}]
+set buffer_detour [expr {$spare_buffer_detour * $dbu}]
 set by_growth {}
 foreach net [dict values $touched] {
   set driver [net_driver $net]
@@ -546,7 +918,9 @@ foreach net [dict values $touched] {
   }
   set span [net_span $net]
   set grown [expr {$span - [dict get $base_spans [$net getName]]}]
-  if {([is_used_spare [$driver getInst]] && $span > $weak_span) || $grown > $base_growth} {
+  set strength 1
+  regexp {_(\d+)$} [[[$driver getInst] getMaster] getName] -> strength
+  if {([is_used_spare [$driver getInst]] && $span > $weak_span * $strength) || $grown > $base_growth} {
     lappend by_growth [list $grown $driver]
   }
 }
@@ -614,14 +988,17 @@ proc slow_drivers {report} {
   lmap entry [lsort -real -decreasing -index 0 [dict values $drivers]] {lindex $entry 1}
 }
 # hold: a spare delay cell ahead of a patch register or pin that fails
+# Pins within the hold margin count as failing, since the extracted wires of
+# the final timing have read up to 0.12 ns less hold slack than these
+# estimates. A pin without the setup slack to carry a delay cell is left.
 proc hold_pins {report} {
   set pins {}
   foreach scene {func_ff shift_ff func_ss shift_ss} {
-    report_checks -path_delay min -scenes $scene -group_path_count 100 -endpoint_path_count 1 -slack_max 0 \
-      -format end > $report
+    report_checks -path_delay min -scenes $scene -group_path_count 100 -endpoint_path_count 1 \
+      -slack_max $::eco_hold_margin -format end > $report
     set stream [open $report]
     while {[gets $stream line] >= 0} {
-      if {[regexp {^(\S+/\w+) \(\S+\)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+      if {[regexp {^(\S+/\w+) \(\S+\)\s+[-0-9.]+\s+[-0-9.]+\s+-?[0-9.]+ \((VIOLATED|MET)\)} $line -> name]} {
         set pin [find_pin $name]
         if {$pin ne ""} {
           dict set pins $name $pin
@@ -640,6 +1017,10 @@ proc delay_pin {pin} {
       && [lsearch -exact [dict get $::patch_pins [$net getName]] $pin] >= 0)} {
     return 0
   }
+  set setup [get_property [get_pins [$inst getName]/[[$pin getMTerm] getName]] slack_max]
+  if {[string is double -strict $setup] && $setup < $::eco_delay_setup} {
+    return 0
+  }
   set delay [nearest_free [list $spare_delay] [centre_of $inst] $swap_reach]
   if {$delay eq ""} {
     return 0
@@ -650,11 +1031,51 @@ proc delay_pin {pin} {
   return 1
 }
 
+# drivers of the patch's nets whose slew at any pin exceeds the limit
+proc slew_drivers {limit} {
+  set nets {}
+  foreach name [dict keys $::patch_pins] {
+    set net [$::block findNet $name]
+    if {$net ne "NULL"} {
+      dict set nets $name $net
+    }
+  }
+  foreach spare [dict values $::assigned] {
+    foreach pin [$spare getITerms] {
+      if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+        dict set nets [[$pin getNet] getName] [$pin getNet]
+      }
+    }
+  }
+  set drivers {}
+  foreach net [dict values $nets] {
+    set driver [net_driver $net]
+    if {$driver eq "" || [tie_net $net]} {
+      continue
+    }
+    foreach pin [$net getITerms] {
+      if {[catch {get_property [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]] slew_max} slew]} {
+        continue
+      }
+      if {[string is double -strict $slew] && $slew > $limit} {
+        lappend drivers $driver
+        break
+      }
+    }
+  }
+  return $drivers
+}
+
 read_constraints -global_routing
 for {set round 1} {$round <= $eco_repair_rounds} {incr round} {
   set drivers [slow_drivers $stage_dir/slow_paths.rpt]
+  foreach driver [slew_drivers $eco_slew_limit] {
+    if {[lsearch -exact $drivers $driver] < 0} {
+      lappend drivers $driver
+    }
+  }
   set holds [hold_pins $stage_dir/hold_ends.rpt]
-  puts "round $round: [llength $drivers] slow drivers on failing paths, [llength $holds] hold misses"
+  puts "round $round: [llength $drivers] slow drivers on failing paths or over the slew limit, [llength $holds] hold misses"
   if {[llength $drivers] + [llength $holds] == 0} {
     break
   }

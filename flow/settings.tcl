@@ -158,25 +158,39 @@ set spare_cluster_flops {
   sdfrtp_1 root *  sdfrtp_1 root *  sdfstp_1 root *
   sdfrtp_1 gated *  sdfrtp_1 gated *  sdfstp_1 gated *
 }
-# The pool for the end-of-utterance revision holds about two and a half times
-# what its patch needs of each kind once mapped onto these cells, since the
-# mapping moves a little with the base netlist, in clusters around
-# the reversal address generator and the chunk sequencer, and at the chunk
-# sequencer's restart registers, which sit beside the register port. Its
-# flops sit on the free clock and on both stream gates, with reset and set
-# types, since the revision adds registers on all three and turns eight reset
-# values to 1.
-set spare_pool_anchors {u_rev_addr.* 4 u_chunk_seq.* 4 u_chunk_seq.restart_* 2}
-set spare_pool_radius 45.0
+# The pool for the end-of-utterance revision holds at least twice what its
+# patch needs of each kind once mapped onto these cells, counting the drive
+# strengths of one function together, since the mapping moves with the base
+# netlist. It sits among the registers that the patch reads and changes: the
+# reversal address generator, where most of the patch lands, the chunk
+# sequencer, the input's beat counters, and the restart registers, which sit
+# beside the register port. About half of its gates are of the second drive,
+# which costs little beside the wire in the sparse hub. Flops sit on the
+# stream gates beside the address generator, since the revision turns reset
+# values of top to 1 there and adds short, and on the free clock elsewhere,
+# for the sequencer's new registers. They are of the second drive because a
+# new register's output also carries its scan link.
+set spare_pool_anchors {
+  u_rev_addr.*                14 stream
+  u_chunk_seq.*               6  core
+  u_axis_in.*                 2  core
+  u_chunk_seq.restart_[pr]e*  2  core
+}
+set spare_pool_columns 5
 set spare_pool_gates {
-  inv_1 17  nand2_1 19  nor2_1 10  nand3_1 3  nor3_1 3  a21oi_1 9  o21ai_1 14  a22oi_1 3
-  o22ai_1 4  xor2_1 3  xnor2_1 3  mux2_1 1  inv_4 3  nand2_2 4  nor2_2 3  a21oi_2 2
-  o21ai_2 3  o22ai_2 1  buf_4 10  buf_8 10  dlygate4sd3_1 2
+  inv_1 3  inv_2 3  inv_4 1  nand2_1 4  nand2_2 6  nor2_1 2  nor2_2 3  o21ai_1 3  o21ai_2 3
+  a21oi_1 2  a21oi_2 2  nand3_1 1  nand3_2 1  nor3_1 1  nor3_2 1  a22oi_1 1  a22oi_2 1
+  o22ai_1 1  o22ai_2 1  xor2_1 1  xnor2_1 1  xnor2_2 1  mux2_1 1  buf_4 2  buf_8 2  buf_12 1
+  dlygate4sd3_1 1
 }
 set spare_pool_flops {
-  sdfrtp_1 root *  sdfstp_1 root *
-  sdfrtp_1 gated u_pen_gate*  sdfstp_1 gated u_pen_gate*
-  sdfrtp_1 gated u_mic_gate*  sdfstp_1 gated u_mic_gate*
+  stream {
+    {sdfstp_2 gated u_pen_gate*  sdfstp_2 gated u_mic_gate*  sdfrtp_2 gated u_pen_gate*}
+    {sdfstp_2 gated u_pen_gate*  sdfstp_2 gated u_mic_gate*  sdfrtp_2 gated u_mic_gate*}
+  }
+  core {
+    {sdfrtp_2 root *  sdfstp_2 root *}
+  }
 }
 
 # revision on spares
@@ -192,11 +206,30 @@ set spare_weak_span 120.0
 set spare_long_span 300.0
 set spare_base_growth 150.0
 set spare_swap_reach 200.0
-set spare_buffers {sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_4}
+set spare_upsize_reach 80.0
+set spare_buffer_detour 80.0
+set spare_buffers {sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_4}
 set spare_delay sky130_fd_sc_hd__dlygate4sd3_1
 set eco_route_layers met1-met3
 set eco_repair_slew 0.5
+set eco_slew_limit 0.6
 set eco_repair_rounds 4
+
+# Once picked, the new cells move among free spares to shorten their nets,
+# in passes within the refinement radius. Timed rounds then weigh each net
+# by how far its slack falls below the margin, up to the timing weight over
+# the rest at the timing scale below it, and move the cells again. The wire
+# that a cell drives counts once more, times the drive weight over its
+# strength.
+set spare_refine_passes 4
+set spare_refine_radius 400.0
+set spare_timing_rounds 2
+set spare_timing_weight 10.0
+set spare_timing_scale 2.0
+set spare_drive_weight 1.0
+set eco_slack_margin 0.3
+set eco_hold_margin 0.15
+set eco_delay_setup 1.5
 
 # clock tree
 # every listed clock port gets a trunk from its pin to the centre of its sinks

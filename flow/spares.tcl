@@ -55,20 +55,52 @@ proc nearest_register {kind x y gate_pattern} {
   return [lrange $best 1 end]
 }
 
-proc placed_centre {pattern} {
-  set xs {}
-  set ys {}
-  foreach inst [$::block getInsts] {
-    if {[string match $pattern [$inst getName]] && [$inst isPlaced]} {
-      lassign [$inst getLocation] x y
-      lappend xs $x
-      lappend ys $y
+# centres of the placed registers whose names match a pattern, grouped into
+# clusters by a few rounds of k-means from an even pick along x
+proc register_centres {pattern count} {
+  set places {}
+  foreach register [$::block getInsts] {
+    if {[string match $pattern [$register getName]] && [$register isPlaced]
+        && [$register findITerm CLK] ne "NULL" && [$register findITerm Q] ne "NULL"} {
+      lappend places [$register getLocation]
     }
   }
-  if {[llength $xs] == 0} {
-    error "no placed cell matches $pattern"
+  if {[llength $places] < $count} {
+    error "$pattern matches [llength $places] placed registers, fewer than its $count clusters"
   }
-  list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  set places [lsort -integer -index 0 $places]
+  set centres {}
+  for {set n 0} {$n < $count} {incr n} {
+    lappend centres [lindex $places [expr {int(($n + 0.5) * [llength $places] / $count)}]]
+  }
+  for {set round 0} {$round < 20} {incr round} {
+    set sums [lrepeat $count {0 0 0}]
+    foreach place $places {
+      lassign $place x y
+      set best 0
+      set best_distance {}
+      set n 0
+      foreach centre $centres {
+        set distance [expr {abs([lindex $centre 0] - $x) + abs([lindex $centre 1] - $y)}]
+        if {$best_distance eq "" || $distance < $best_distance} {
+          set best $n
+          set best_distance $distance
+        }
+        incr n
+      }
+      lassign [lindex $sums $best] sx sy members
+      lset sums $best [list [expr {$sx + $x}] [expr {$sy + $y}] [expr {$members + 1}]]
+    }
+    set n 0
+    foreach sum $sums {
+      lassign $sum sx sy members
+      if {$members > 0} {
+        lset centres $n [list [expr {$sx / $members}] [expr {$sy / $members}]]
+      }
+      incr n
+    }
+  }
+  return $centres
 }
 
 # one cluster: gates and flops in a block of rows around x y (dbu)
@@ -77,8 +109,9 @@ proc placed_centre {pattern} {
 set spare_count 0
 set spare_flop_count 0
 set spare_table [open $stage_dir/spares.txt w]
-proc spare_cluster {name x y gates flops} {
-  global block db dbu spare_count spare_flop_count spare_table spare_columns spare_pitch
+proc spare_cluster {name x y gates flops {columns 0}} {
+  global block db dbu spare_count spare_flop_count spare_table spare_pitch
+  set spare_columns [expr {$columns > 0 ? $columns : $::spare_columns}]
   set tie [odb::dbInst_create $block [$db findMaster $::spare_tie_master] spare_${name}_tie]
   set low [odb::dbNet_create $block spare_${name}_tie_low]
   set high [odb::dbNet_create $block spare_${name}_tie_high]
@@ -169,21 +202,24 @@ foreach {region box pitch_x pitch_y} $spare_regions {
 }
 
 # the pool for the end-of-utterance revision
-# Its clusters ring the registers that the revision changes or feeds, beside
-# the input rings, and the restart registers of the chunk sequencer, which sit
-# at the register port.
+# Its clusters sit among the registers that the revision reads and changes,
+# one at the centre of each group that k-means finds in the registers of an
+# anchor pattern, so that each new gate finds a spare of its kind beside the
+# base logic that it joins. Each anchor names the flop set of its clusters,
+# whose entries the clusters take in turn.
 set pool_index 0
-foreach {anchor clusters} $spare_pool_anchors {
-  lassign [placed_centre $anchor] anchor_x anchor_y
-  for {set n 0} {$n < $clusters} {incr n} {
-    set angle [expr {2 * acos(-1) * ($n + 0.5) / $clusters}]
-    set x [expr {round($anchor_x + $spare_pool_radius * $dbu * cos($angle))}]
-    set y [expr {round($anchor_y + $spare_pool_radius * $dbu * sin($angle))}]
-    spare_cluster pool_$pool_index $x $y $spare_pool_gates $spare_pool_flops
+foreach {anchor clusters flop_set} $spare_pool_anchors {
+  set flop_lists [dict get $spare_pool_flops $flop_set]
+  set n 0
+  foreach centre [register_centres $anchor $clusters] {
+    lassign $centre x y
+    spare_cluster pool_$pool_index $x $y $spare_pool_gates [lindex $flop_lists [expr {$n % [llength $flop_lists]}]] \
+      $spare_pool_columns
+    puts [format "spare pool: pool_%d at %.0f %.0f for %s" $pool_index [expr {$x / double($dbu)}] \
+      [expr {$y / double($dbu)}] $anchor]
     incr pool_index
+    incr n
   }
-  puts [format "spare pool: %d clusters around %s at %.0f %.0f" $clusters $anchor \
-    [expr {$anchor_x / double($dbu)}] [expr {$anchor_y / double($dbu)}]]
 }
 close $spare_table
 puts "spares: $spare_count cells, $spare_flop_count of them flops"

@@ -58,3 +58,6 @@ eco-7,5690d0d,revision on spares (by hand on route-13),-4.36,-204.84,0.0,,0,,spa
 eco-6,23f281a,signoff,-4.883,-321.9,-0.117,,0,1449100,signoff_8.rst
 route-14,cd5db81 (working copy),route,,,,2357,0,,base_repairs.rst
 route-15,122f74d,route,0.385,0.0,0.078,2242,0,,base_repairs.rst
+eco-8,cd5db81 (working copy),revision on spares (own base),-3.56,-344.13,0.408,,,,spares_revision.rst
+eco-9,cd5db81 (working copy),revision on spares (own base),-2.876,-150.11,0.110,,,,spares_revision.rst
+eco-10,cd5db81 (working copy),revision on spares (own base),-1.867,-108.38,0.110,,,,spares_revision.rst

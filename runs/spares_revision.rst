@@ -217,6 +217,83 @@ equivalent to the patched RTL in 12 s, with the scan shift passing through
 all 16 chains. Setup at ss in mode ``func`` stays about 4.4 ns short on the
 script's estimate (worst ``u_rev_addr.run_write``, total -205 ns).
 
+Pool along the patch
+--------------------
+
+The worst paths of the revision of commit 5690d0d hop between the pool's
+rings, whose consecutive cells sat 50 to 230 um apart, through chains of
+three and four spare buffers that each repair round had added in series
+(about 1.5 ns on the worst path), while the patch's connections lie within
+about 20 um of the registers of ``rev_addr``. Three changes followed, each
+tried on a base of its own (the flow of commit cd5db81 with them, runs
+``eco-8`` to ``eco-10``):
+
+- The pool became 24 clusters of about 50 cells, each at a centre of a
+  k-means grouping of the registers that the patch reads and changes,
+  found by name: 14 among ``rev_addr``'s, 6 among ``chunk_seq``'s, 2 among
+  ``axis_in``'s beat counters and 2 beside the restart registers. About half
+  of its gates are of the second drive, and it holds ``buf_12`` cells.
+- A new cell may take a spare of any drive of its function, since they share
+  their pins. After the first pick, the cells move among free spares to
+  shorten their nets, with the wire that a cell drives counted once more over
+  its drive strength, and two timed rounds weigh the nets of failing paths
+  up to eleven times and move the cells again.
+- The repair strengthens a spare buffer that is too weak instead of adding
+  another in series, puts at most one buffer on a base net, and takes the
+  buffer with the least detour. It also repairs patch nets over 0.6 ns of
+  slew, and hold is repaired to a margin of 0.15 ns, since the router's
+  estimate read the path from ``s_axis_tlast`` to ``last_sampled`` as met
+  where the final timing read -0.12 ns.
+
+Final timing at ss in mode ``func``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - WNS (ns)
+     - TNS (ns)
+     - worst hold (ns)
+     - slew pins, outputs over capacitance
+   * - ``eco-7``
+     - commit 5690d0d on ``route-13``
+     - -4.06
+     - -163.4
+     - -0.121 (ss)
+     - 181, 3
+   * - ``eco-8``
+     - pool along the patch, assignment by function, refinement, timed rounds, repair and hold changes
+     - -3.56
+     - -344.1
+     - +0.408 (ss)
+     - about 200
+   * - ``eco-9``
+     - drive weighted in the cost, pool flops of the second drive, wider repair reach
+     - -2.88
+     - -150.1
+     - +0.110 (ff)
+     - 231, 1
+   * - ``eco-10``
+     - more ``nand2`` and ``o21ai`` in the pool, refinement within 400 um
+     - -1.87
+     - -108.4
+     - +0.110 (ff)
+     - 137, 3
+
+Setup in mode ``shift`` and at tt and ff is met on ``eco-10``, which used 456
+spares and changed no cell. Equivalence, the scan shift and the sign-off were
+not run on ``eco-8`` to ``eco-10``. The 319 endpoints that still fail have
+three causes. Base gates whose nets the patch lengthens cannot be resized in
+metal (``_139639_``, an ``xnor2_1``, takes 1.44 ns at a 1.68 ns slew), so
+paths with no spare on them fail too, such as those from ``top[0]`` to the
+sequencer, and the repair finds no free buffer beside such a driver, since the
+pool's buffers sit in its clusters. The pool's flops are placed at the second
+drive, but the base's repair sizes them down, since spare flops must stay free
+for the tree builder, so the new registers drive their loads and scan links
+with about 1.1 ns of slew. And the path from ``beat_index`` and ``top``
+through ``rev_addr`` still crosses 11 to 13 spares.
+
 Failing case
 ------------
 
