@@ -140,13 +140,13 @@ Clocks
 the west edge. The top must not time paths between them beyond the block's
 own ``set_max_delay`` of one core period. The table gives the insertion delay
 from each clock pin to the block's registers and SRAM clock pins in functional
-mode on layout ``route-13`` of release 1.2, whose tree balances the SRAM
+mode on layout ``route-17`` of release 1.2, whose tree balances the SRAM
 clock pins with the registers and takes the spare flops as sinks (clock
-report of the closing ``make signoff``, on the extraction that the sign-off
-uses). Each figure is the mean over the sinks and the range from the earliest
-to the latest, with 5% OCV. Shift mode arrives 0.02 to 0.04 ns later with the
-same range. Release 1.1 had 6.31 ns (5.81 to 7.05) at the registers and 6.41
-ns at the SRAM clock pins at ss.
+report of the final stage, on the extraction that the sign-off uses). Each
+figure is the mean over the sinks and the range from the earliest to the
+latest, with 5% OCV. Shift mode arrives 0.02 to 0.04 ns later with the same
+range. Release 1.1 had 6.31 ns (5.81 to 7.05) at the registers and 6.41 ns at
+the SRAM clock pins at ss.
 
 .. list-table::
    :header-rows: 1
@@ -157,20 +157,20 @@ ns at the SRAM clock pins at ss.
      - tt mean (spread)
      - ff mean (spread)
    * - ``clk_core``
-     - 17,832 registers
-     - 6.20 ns (5.74 to 7.33)
-     - 3.50 ns (3.18 to 4.13)
-     - 2.36 ns (2.12 to 2.75)
+     - 17,836 registers
+     - 7.44 ns (6.91 to 8.05)
+     - 4.20 ns (3.83 to 4.60)
+     - 2.83 ns (2.54 to 3.10)
    * - ``clk_core``
      - 26 SRAM clock pins
-     - 6.29 ns (5.74 to 7.40)
-     - 3.53 ns (3.21 to 4.17)
-     - 2.37 ns (2.14 to 2.77)
+     - 7.49 ns (6.94 to 8.11)
+     - 4.21 ns (3.88 to 4.53)
+     - 2.82 ns (2.60 to 3.06)
    * - ``clk_reg``
      - 90 registers
-     - 1.33 ns (1.23 to 1.43)
-     - 0.77 ns (0.70 to 0.82)
-     - 0.53 ns (0.48 to 0.57)
+     - 1.23 ns (1.15 to 1.31)
+     - 0.72 ns (0.67 to 0.77)
+     - 0.50 ns (0.47 to 0.54)
 
 The port budgets count from the mean arrival at the registers, not from the
 clock pin. An input delay of 3.9 ns therefore means that the top's data must
@@ -361,7 +361,7 @@ shift mode the tester drives ``scan_en`` and ``scan_mode`` to 1, runs both
 clocks at 40 ns and holds both resets high, and every clock gate passes the
 clock. ``scan_mode`` also takes the resets from the pins past their
 synchronizers. In functional mode both must be tied or driven to 0.
-The chains hold the 217 spare flops too, and the end-of-utterance revision
+The chains hold the 221 spare flops too, and the end-of-utterance revision
 keeps them as they are, its new registers being spare flops already in
 place. ``make check-scan`` and ``make eco-check-scan`` shift a pattern through
 every chain of each routed netlist, and ``build/blstm_enc/stitch/chains.txt``
@@ -380,7 +380,7 @@ tree are those of the base revision, so either revision replaces the other
 without a change at the top. A front end that marks no frame sees the base
 revision's behaviour from both.
 
-The base revision carries 2,701 spare cells (specification, section Spare
+The base revision carries 2,649 spare cells (specification, section Spare
 cells), and the end-of-utterance revision is built from them alone: every
 cell, fill included, keeps its type and place, so a change after tapeout
 needs new masks only for li1, mcon, met1, via, met2, via2, met3, via3 and

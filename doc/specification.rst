@@ -312,37 +312,44 @@ sinks of the tree like the registers and are balanced to the same arrival,
 since the SRAM Liberty gives no clock tree delay inside the macro. Each clock
 gate drives its own branch, which the tree builder balances against the rest.
 The aims are an insertion delay below 4 ns and a register skew below 0.25 ns
-at the slow corner. Layout ``route-13`` of release 1.2, which has the tree of
-release 1.1 with the spare flops among its sinks, reaches neither (clock
-report of the closing whole run):
+at the slow corner. Layout ``route-17`` of release 1.2, which keeps the tree
+of release 1.1 with the spare flops among its sinks, reaches neither (clock
+report of the final stage, on the extraction that the sign-off uses):
 
 .. list-table::
    :header-rows: 1
 
-   * - ``clk_core``, mode ``func``, layout ``route-13``
+   * - ``clk_core``, mode ``func``, layout ``route-17``
      - ss
      - tt
      - ff
    * - insertion delay at registers, mean (earliest to latest)
-     - 6.20 ns (5.74 to 7.33)
-     - 3.50 ns (3.18 to 4.13)
-     - 2.36 ns (2.12 to 2.75)
+     - 7.44 ns (6.91 to 8.05)
+     - 4.20 ns (3.83 to 4.60)
+     - 2.83 ns (2.54 to 3.10)
    * - register skew
-     - 0.939 ns
-     - 0.584 ns
-     - 0.391 ns
+     - 0.399 ns
+     - 0.347 ns
+     - 0.277 ns
    * - SRAM clock pins, mean after the registers' mean
-     - 0.088 ns
-     - 0.035 ns
-     - 0.005 ns
+     - 0.048 ns
+     - 0.011 ns
+     - -0.009 ns
+   * - clock network's share of power
+     - 8.3%
+     - 8.0%
+     - 8.2%
 
 Release 1.1 (``route-11``) had 6.31 ns with 0.599 ns of register skew at ss.
-The skew rose with the spares, and its latest pin is now a forward bank's
-write data register (``u_fwd.bank_din[7]``) rather than a lane register. Its
-branch takes 26 stages after the trunk, of which the last ten are pads of
-small buffers on 3 to 10 fF that the tree builder adds to balance the root
-registers with the gated branches on its own estimate. On the extraction
-the pin arrives at 7.33 ns late, 1.13 ns after the registers' mean.
+The tree builder balances on its placement estimate, and branches that it
+pads with chains of small buffers behind a long wire can arrive up to 0.8 ns
+late on the extraction, as the root registers of ``route-13`` did. The global
+route stage therefore times every register's clock pin on the global routes
+and takes padding buffers out of any branch that ends more than 0.2 ns after
+the mean, one a pass. On ``route-17`` no branch was that late, and the
+insertion delay of the builder's tree, which moves by about 1 ns between
+layouts of the same floorplan (6.16 ns on ``route-15``), came out higher than
+release 1.1's.
 
 The insertion delay is set by the clock gates. Each lane gate drives 912
 registers that are placed over up to 3.2 by 1 mm of the lane band and spine,
@@ -388,13 +395,22 @@ length.
 The revision is made from the base's spare cells in the metal and via
 layers alone, so that it can follow tapeout. Its new logic, together with the
 base gates whose inputs it changes, is mapped onto the spare kinds of section
-Spare cells and placed on free spares of its kind within 600 um of the cells
-that it reads and drives, its new registers on spare flops of their reset
-kind behind the same clock gate, and its constants on the spare ties. The
+Spare cells and placed on free spares of its function, of any drive, within
+600 um of the cells that it reads and drives. Its new registers go on spare
+flops of their reset kind behind the same clock gate, and its constants on the
+spare ties. The cells then move among the free spares to shorten their nets,
+first by wire alone and then with the nets of failing paths weighted. The
 eight bits of ``top`` whose reset value turns to 1 move to set-type spare
 flops, and the flops that held them stay in their chains with no other load.
-Long nets take stronger spares or spare buffers, and hold misses spare delay
-cells.
+``s_axis_tlast`` is read through the buffer that the base keeps beside its
+pin. Long and slow nets take stronger spares or one spare buffer, and hold
+misses spare delay cells.
+
+Because a change in metal renames no cell, the registers that the revision
+puts on spare flops carry the spares' names. The synthesized revision that
+the sign-off compares register by register is therefore written with these
+registers named after their spare flops, and the comparison with the RTL
+lists the bits of ``top`` as moved registers.
 
 Floorplan
 ---------
@@ -566,10 +582,12 @@ layers alone. They are placed after placement and before the scan chains are
 stitched, in clusters of a few rows each, and every cluster has its own tie
 cell (``conb_1``). A spare gate has its inputs on the tie's low output and its
 output open, and is kept from every later repair and reroute. A spare flop
-(``sdfrtp_1`` or ``sdfstp_1``) has its data input tied low and its reset or
+(``sdfrtp`` or ``sdfstp``) has its data input tied low and its reset or
 set tied inactive, takes the clock net of the nearest register of its kind
 within 300 um, so the tree builder puts it on that register's leaf, and is
-stitched into the chains like any register. Using a spare flop therefore
+stitched into the chains like any register. Spare flops are left free until
+the tree is built, since the tree builder stops at a kept register, and are
+kept from then on, so that no repair sizes the pool's flops down. Using a spare flop therefore
 changes neither the tree nor the chains. Names start with ``spare_``, then
 the cluster.
 
@@ -578,65 +596,72 @@ the cluster.
 
    * - kind
      - general clusters (28)
-     - pool (10)
+     - pool (24)
      - total
-   * - ``inv_1``, ``inv_4``
-     - 112, 56
-     - 170, 30
-     - 368
+   * - ``inv_1``, ``inv_2``, ``inv_4``
+     - 112, 0, 56
+     - 72, 72, 24
+     - 336
    * - ``nand2_1``, ``nand2_2``
      - 112, 56
-     - 190, 40
-     - 398
+     - 96, 144
+     - 408
    * - ``nor2_1``, ``nor2_2``
      - 112, 56
-     - 100, 30
-     - 298
-   * - ``nand3_1``, ``nor3_1``
-     - 56, 56
-     - 30, 30
-     - 172
+     - 48, 72
+     - 288
+   * - ``nand3_1``, ``nand3_2``, ``nor3_1``, ``nor3_2``
+     - 56, 0, 56, 0
+     - 24, 24, 24, 24
+     - 208
    * - ``a21oi_1``, ``a21oi_2``
      - 84, 0
-     - 90, 20
-     - 194
+     - 48, 48
+     - 180
    * - ``o21ai_1``, ``o21ai_2``
      - 84, 0
-     - 140, 30
-     - 254
-   * - ``a22oi_1``, ``o22ai_1``, ``o22ai_2``
+     - 72, 72
+     - 228
+   * - ``a22oi_1``, ``a22oi_2``, ``o22ai_1``, ``o22ai_2``
+     - 56, 0, 56, 0
+     - 24, 24, 24, 24
+     - 208
+   * - ``xor2_1``, ``xnor2_1``, ``xnor2_2``, ``mux2_1``
+     - 28, 28, 0, 56
+     - 24, 24, 24, 24
+     - 208
+   * - ``buf_4``, ``buf_8``, ``buf_12``
      - 56, 56, 0
-     - 30, 40, 10
-     - 192
-   * - ``xor2_1``, ``xnor2_1``, ``mux2_1``
-     - 28, 28, 56
-     - 30, 30, 10
-     - 182
-   * - ``buf_4``, ``buf_8``
-     - 56, 56
-     - 100, 100
-     - 312
+     - 48, 48, 24
+     - 232
    * - ``dlygate4sd3_1``
      - 56
-     - 20
-     - 76
+     - 24
+     - 80
    * - ``sdfrtp_1``, ``sdfstp_1``
      - 106, 53
-     - 29, 29
-     - 217
+     - 0, 0
+     - 159
+   * - ``sdfrtp_2``, ``sdfstp_2``
+     - 0, 0
+     - 24, 38
+     - 62
    * - ``conb_1``
      - 28
-     - 10
-     - 38
+     - 24
+     - 52
    * - all
      - 1,363
-     - 1,338
-     - 2,701
+     - 1,286
+     - 2,649
 
-The 2,701 spares are 2.3% of the base's 115,112 cells. About 2 to 3% is the
-usual share, and the figure follows from the two needs below, since a cluster
-of 43 gates and six flops is about the smallest that gives a fix of some
-tens of gates every kind it may need.
+The 2,649 spares are 2.0% of the base's 131,885 standard cells other than
+tap, decap and fill cells, beside 129,236 logic cells with the clock tree and
+the repair buffers (the final stage's cell count, ``final/cells.txt``). About
+2 to 3% is the usual share, and the figure follows from the two needs below,
+since a cluster of 43 gates and six flops is about the smallest that gives a
+fix of some tens of gates every kind it may need, and the pool is sized from
+the known patch.
 
 Late changes in any unit find a general cluster within about 200 um in the
 lane band, the spine, the east region and the northwest channel, where the
@@ -649,15 +674,21 @@ two strengths, delay cells for hold, and up to three flops on the free clock
 and three on the nearest lane gate, with a reset and a set type of each.
 
 The pool serves the known revision. Its patch, mapped onto the spare kinds
-(section ECO revision), is given in the run record of the revision; the pool
-holds about two and a half times its need of each kind within reach, in four
-clusters 45 um around the registers of ``rev_addr``, four around those of
-``chunk_seq``, and two at ``chunk_seq``'s restart registers, which sit
-beside the register port. Its 58 flops sit on the free clock and on both
-stream gates, with reset and set types, for the revision's five new
-registers and the eight bits of ``top`` whose reset value turns from 0 to 1.
-Its buffers and stronger gates are for the drive of long nets, such as the
-stronger cell that a new gate of release 1.1's revision needed for slew.
+(section ECO revision), is given in the run record of the revision, and the
+pool holds at least twice its need of each function, counting the drive
+strengths of one function together, since any of them can take a cell. It
+sits where the patch connects: in 24 clusters of about 50 cells, each at the
+centre of a group of the registers that the patch reads and changes, found by
+name, 14 among those of ``rev_addr``, 6 among those of ``chunk_seq``, 2 among
+``axis_in``'s beat counters, and 2 beside ``chunk_seq``'s restart registers,
+which sit beside the register port. About half of its gates are of the second
+drive, which costs little area in the sparse hub and shortens the long hops
+between the patch's cells. Its flops sit on both stream gates beside the
+address generator, for the eight bits of ``top`` whose reset value turns from
+0 to 1 and the new ``short`` registers, and on the free clock elsewhere, for
+the sequencer's new registers. Its buffers and stronger gates are for the
+drive of long nets, such as the stronger cell that a new gate of release
+1.1's revision needed for slew.
 
 Spares count for nothing toward the utilization target. The floorplan
 check reports utilization with and without them.

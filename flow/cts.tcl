@@ -109,6 +109,15 @@ set_cts_config -skip_nets $trunk_nets
 clock_tree_synthesis -max_skew $cts_max_skew
 detailed_placement
 
+# The builder stops at a kept register, so the spare flops stay free until
+# their leaves are built. They are kept from here on, since the repair would
+# size the pool's flops down to the smallest drive on their open outputs.
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # timing repair behind the tree
 # Port budgets follow the mean clock arrival, so the constraints are read
 # again once the tree stands. Both modes and both corners are repaired, so
