@@ -61,3 +61,7 @@ route-15,122f74d,route,0.385,0.0,0.078,2242,0,,base_repairs.rst
 eco-8,cd5db81 (working copy),revision on spares (own base),-3.56,-344.13,0.408,,,,spares_revision.rst
 eco-9,cd5db81 (working copy),revision on spares (own base),-2.876,-150.11,0.110,,,,spares_revision.rst
 eco-10,cd5db81 (working copy),revision on spares (own base),-1.867,-108.38,0.110,,,,spares_revision.rst
+route-16,2eee6df,route,0.288,0.0,0.086,1908,0,,spares_revision.rst
+eco-11,2eee6df,revision on spares (on route-16),-3.551,-244.41,0.086,,0,,spares_revision.rst
+route-17,1cbc80d,route,0.175,0.0,0.085,2073,0,,spares_revision.rst
+eco-12,1cbc80d,revision on spares (on route-17),-3.129,-318.29,0.085,,0,,spares_revision.rst

@@ -294,6 +294,34 @@ for the tree builder, so the new registers drive their loads and scan links
 with about 1.1 ns of slew. And the path from ``beat_index`` and ``top``
 through ``rev_addr`` still crosses 11 to 13 spares.
 
+On the release flow
+-------------------
+
+The same script on the bases of the release flow, which also carry the base
+repairs of ``runs/base_repairs.rst`` and the kept buffer on ``s_axis_tlast``,
+came out further from closing than on the trial bases. ``eco-11`` on
+``route-16`` (commit 2eee6df) missed setup at ss by 3.55 ns (TNS -244 ns,
+188 slew pins) with hold met at every corner. Its worst endpoint,
+``u_chunk_seq.restart_pending[0]``, was driven by a general spare
+``o22ai_1`` of the northwest channel at 2.57 ns of slew, and the pool's
+flops had been sized down to the first drive by the base's repair. From
+commit 1cbc80d the spare flops are kept once the tree is built, and
+``eco-12`` on ``route-17`` used them at the second drive:
+
+.. code-block:: text
+
+   timing_func_ss_100C_1v60.log   worst slack max -3.1287   tns max -318.29
+   timing_shift_ss_100C_1v60.log  worst slack max  0.6988
+   timing_shift_ff_n40C_1v95.log  worst slack min  0.0845
+
+Its worst path runs from ``u_rev_addr.g_stream[0].top[0]`` to
+``u_chunk_seq.fetch_word[2]`` through base gates whose loads the patch adds
+to: ``_099967_``, an ``inv_1`` now at 0.86 ns of slew, and ``_139639_``, an
+``xnor2_1`` at 1.71 ns that takes 1.48 ns. Its capture clock arrives 0.69 ns
+before its launch clock. 471 spares were used, no cell changed, and 197 pins
+stay over the slew limit at ss. The setup miss is listed in
+``signoff/pending`` with these figures.
+
 Failing case
 ------------
 
