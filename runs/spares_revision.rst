@@ -322,6 +322,44 @@ before its launch clock. 471 spares were used, no cell changed, and 197 pins
 stay over the slew limit at ss. The setup miss is listed in
 ``signoff/pending`` with these figures.
 
+The spares that ``eco-12`` took, by function (``build/eco/route/spares_used.txt``
+gives each one's type and place), and what stays free in the pool, whose
+clusters all lie within the script's reach of 600 um of the patch:
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - pool
+     - taken from the pool
+     - taken from general clusters
+     - left in the pool
+   * - ``nand2``, ``nor2``, ``inv``
+     - 240, 120, 168
+     - 99, 53, 68
+     - 0, 2, 0
+     - 141, 67, 100
+   * - ``o21ai``, ``a21oi``, ``nand3``, ``nor3``
+     - 144, 96, 48, 48
+     - 48, 30, 23, 7
+     - 0, 1, 0, 2
+     - 96, 66, 25, 41
+   * - ``a22oi``, ``o22ai``, ``xor2``, ``xnor2``, ``mux2``
+     - 48, 48, 24, 48, 24
+     - 12, 13, 9, 7, 0
+     - 0, 0, 0, 0, 1
+     - 36, 35, 15, 41, 24
+   * - buffers, delay cells
+     - 120, 24
+     - 77, 1
+     - 5, 0
+     - 43, 23
+   * - ``sdfrtp``, ``sdfstp``
+     - 24, 38
+     - 5, 8
+     - 0, 0
+     - 19, 30
+
 Failing case
 ------------
 
