@@ -690,13 +690,28 @@ proc insert_repeater {repeater net loads} {
 }
 
 # a used spare gate taken over by another free spare, pins and all
-proc relocate {spare better} {
-  foreach pin [$spare getITerms] {
+proc relocate {cell better} {
+  foreach pin [$cell getITerms] {
     if {[[$pin getMTerm] getSigType] eq "SIGNAL" && [$pin getNet] ne "NULL"} {
       connect_pin $better [[$pin getMTerm] getName] [$pin getNet]
     }
   }
-  release_spare $spare 0
+  if {[string match spare_* [$cell getName]]} {
+    release_spare $cell 0
+    return
+  }
+  set low [nearest_tie [centre_of $cell] 0]
+  foreach pin [$cell getITerms] {
+    if {[[$pin getMTerm] getSigType] ne "SIGNAL" || [$pin getNet] eq "NULL"} {
+      continue
+    }
+    touch [$pin getNet]
+    $pin disconnect
+    if {![$pin isOutputSignal]} {
+      $pin connect $low
+    }
+  }
+  touch $low
 }
 
 # stronger free spares of a gate's function near a place
@@ -777,6 +792,17 @@ proc strengthen {driver} {
     }
     if {$is_buffer} {
       return 0
+    }
+  }
+  # A base gate that the patch loads more heavily hands its function to a
+  # stronger free spare of its kind beside it, since it cannot be resized in
+  # metal. It stays in place with its inputs tied.
+  if {!$spare && [$inst findITerm CLK] eq "NULL" && ![string match spare_* [$inst getName]]} {
+    set better [stronger_free $master [centre_of $inst] $::upsize_reach]
+    if {$better ne ""} {
+      relocate $inst $better
+      lappend stronger "[$inst getName] to [$better getName]"
+      return 1
     }
   }
   if {!$spare && [dict exists $::buffer_of [$net getName]]} {
