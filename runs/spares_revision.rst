@@ -360,6 +360,19 @@ clusters all lie within the script's reach of 600 um of the patch:
      - 0, 0
      - 19, 30
 
+After the closing run, the drive repair was given one more remedy: a base
+gate on a failing path whose loads the patch adds to hands its function to a
+stronger free spare of its kind within 80 um, and stays in place with its
+inputs tied (commit 0559ccc). On ``route-17``, run by hand as
+``eco-13``, it moved eight base gates (``_139639_`` to an ``xnor2_2`` among
+them), and setup at ss in mode ``func`` went from -3.13 to -2.96 ns (TNS
+-318 to -258 ns), with 190 slew pins, hold met and the rest as before. The
+project's proof found the routed netlist equivalent to the patched RTL in
+14 s, and the scan shift passed through all 16 chains. The worst path now
+runs from ``u_axis_in.beat_index[2]`` to ``u_rev_addr.run_write`` over 30
+stages, with its capture clock 0.82 ns before its launch clock, which a
+change in metal cannot move, since the clock tree is frozen with its sinks.
+
 Failing case
 ------------
 
