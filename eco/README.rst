@@ -91,15 +91,22 @@ scan twin (``flow/eco_netlist.tcl``). Four steps follow.
    its own (``tools/spare_map.tcl``), and turns the result into a list of
    edits.
 #. ``flow/eco.tcl`` carries the edits out on the routed base. Each new cell
-   takes the free spare of its type with the least wire to its placed
-   neighbours within 600 um, a new register the spare flop of its reset kind
-   on the same clock gate or port. Constants come from the nearest spare tie.
-   A weak spare on a long net moves onto a stronger spare nearby, and a long
-   net or a base net that the patch lengthened gets a spare buffer. The
-   touched nets are routed again, and four routed rounds give the drivers on
-   failing setup paths a stronger spare or a buffer and put a spare delay
-   cell ahead of patch pins that miss hold. A taken spare that is given up
-   goes back to its cluster's tie.
+   takes the free spare of its function, of any drive, with the least wire
+   to its placed neighbours within 600 um, a new register the spare flop of
+   its reset kind on the same clock gate or port. Constants come from the
+   nearest spare tie, and ``s_axis_tlast`` from the buffer that the base
+   keeps beside its pin. The cells then move among the free spares to
+   shorten their nets, first by wire, with the wire that a cell drives
+   counted again over its drive strength, and then in two rounds timed on
+   placement estimates, in which the nets of failing paths weigh more. A
+   weak spare on a long net moves onto a stronger spare nearby, and a long
+   net or a base net that the patch lengthened gets one spare buffer. The
+   touched nets are routed again, and routed rounds give the drivers on
+   failing setup paths a stronger spare, hand a weak base gate's function to
+   a stronger spare beside it, or strengthen the net's buffer, and put a
+   spare delay cell ahead of patch pins that miss hold. A taken spare that
+   is given up goes back to its cluster's tie, and a base gate that is given
+   up keeps its place with its inputs on the nearest tie.
 #. The script fails if any cell of the base, fill included, is added,
    removed, moved or resized, and stops before any edit, naming the kinds
    that it lacks, when the spares in reach cannot cover the patch.
@@ -151,8 +158,13 @@ Make targets
 The revision's sign-off configuration is ``signoff/blstm_enc_eco.toml``, with
 the base limits, a ``[frozen]`` table on the base layout that keeps placement
 and base layers with no exception and names the layers that the change
-rewires, and the goal of at most 300 cells added or moved, which now reads 0. ``make equiv-eco`` proves the routed netlist
-of the revision equal to the patched RTL.
+rewires, and the goal of at most 300 cells added or moved, which now reads 0. The
+sign-off compares the routed revision register by register with a copy of
+the synthesized revision whose new registers, and the bits of ``top`` whose
+reset value changes, are named after the spare flops that hold them
+(``eco/spare_names.py``, from the script's record ``build/eco/route/registers.txt``),
+since a change in metal renames no cell. ``make equiv-eco`` proves the routed
+netlist of the revision equal to the patched RTL.
 
 The midpass and workload runs send no end marks, so they run as in the base
 revision and compare with ``expect_base.hex``; the workload run gives the
