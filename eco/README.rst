@@ -158,7 +158,7 @@ Make targets
 The revision's sign-off configuration is ``signoff/blstm_enc_eco.toml``, with
 the base limits, a ``[frozen]`` table on the base layout that keeps placement
 and base layers with no exception and names the layers that the change
-rewires, and the goal of at most 300 cells added or moved, which now reads 0. The
+leaves as they are (via4 and met5), and the goal of at most 300 cells added or moved, which now reads 0. The
 sign-off compares the routed revision register by register with a copy of
 the synthesized revision whose new registers, and the bits of ``top`` whose
 reset value changes, are named after the spare flops that hold them
