@@ -9,11 +9,16 @@ set_thread_count 1
 
 read_rtl -top eco_patch [dict get $options -rtl]
 
-# The patch sits between registers of the base, so it is built for speed
-# against a short clock of its own, ports at the clock edges.
-create_clock -name patch -period [dict get $options -period]
-set_input_delay 0 -clock patch [all_inputs]
-set_output_delay 0 -clock patch [all_outputs]
+# The patch sits between registers of the base. With the base's times at its
+# edges it is built against the core clock with those port delays, and
+# otherwise for speed against a short clock of its own, ports at the edges.
+if {[dict exists $options -sdc] && [dict get $options -sdc] ne ""} {
+  read_sdc [dict get $options -sdc]
+} else {
+  create_clock -name patch -period [dict get $options -period]
+  set_input_delay 0 -clock patch [all_inputs]
+  set_output_delay 0 -clock patch [all_outputs]
+}
 synthesize
 write_netlist [dict get $options -netlist]
 report_cell_usage -flat > [file rootname [dict get $options -netlist]]_cells.txt

@@ -42,9 +42,10 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	@grep -h '\[FLOW-040\]' $(SYNTH_DIR)/synth.log
 	@cat $(SYNTH_DIR)/synth_counts.txt
 
-# the revision's patch mapped onto the spare types: $(1) the patch module, $(2) the mapped netlist
+# the revision's patch mapped onto the spare types: $(1) the patch module, $(2) the mapped netlist,
+# $(3) the constraints at its edges
 SPARE_MAP_LIBERTY := $(KIT_DIR)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 define spare_map
-	$(GATESYN) tools/spare_map.tcl -liberty $(SPARE_MAP_LIBERTY) -cells "$(ECO_SPARE_TYPES)" -period $(ECO_PATCH_PERIOD) -rtl $(1) -netlist $(2) \
+	$(GATESYN) tools/spare_map.tcl -liberty $(SPARE_MAP_LIBERTY) -cells "$(ECO_SPARE_TYPES)" -period $(ECO_PATCH_PERIOD) -rtl $(1) -netlist $(2) -sdc "$(3)" \
 		> $(dir $(2))map.log 2>&1 || { tail -n 20 $(dir $(2))map.log; exit 1; }
 endef
