@@ -49,12 +49,19 @@ ECO_SPARE_TYPES := inv_1 nand2_1 nor2_1 nand3_1 nor3_1 a21oi_1 o21ai_1 a22oi_1 o
 ECO_PATCH_PERIOD := 2.0
 ECO_LIBERTY := $(KIT_DIR)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 
-$(ECO_BUILD)/map/patch.v: $(ECO_BUILD)/patch/patch.txt flow/eco_map.py
-	@mkdir -p $(@D)
-	$(PYTHON_EXE) flow/eco_map.py module $< $(ECO_LIBERTY) $@ $(@D)/ports.json
+# the base's arrival and required times at the patch's edges
+$(ECO_BUILD)/patch/times.txt: $(ECO_BUILD)/patch/patch.txt $(BUILD)/final/final.odb $(BUILD)/final/final_ss_100C_1v60.spef \
+		flow/eco_times.tcl $(TIMING_INPUTS)
+	ECO_DIR=$(ECO_BUILD) $(PNR) -exit flow/eco_times.tcl > $(@D)/eco_times.log 2>&1 \
+		|| { tail -n 20 $(@D)/eco_times.log; exit 1; }
 
-$(ECO_BUILD)/map/mapped.v: $(ECO_BUILD)/map/patch.v tools/spare_map.tcl
-	$(call spare_map,$<,$@)
+$(ECO_BUILD)/map/patch.v $(ECO_BUILD)/map/patch.sdc: $(ECO_BUILD)/patch/patch.txt $(ECO_BUILD)/patch/times.txt flow/eco_map.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) flow/eco_map.py module $< $(ECO_LIBERTY) $(@D)/patch.v $(@D)/ports.json \
+		$(ECO_BUILD)/patch/times.txt $(@D)/patch.sdc
+
+$(ECO_BUILD)/map/mapped.v: $(ECO_BUILD)/map/patch.v $(ECO_BUILD)/map/patch.sdc tools/spare_map.tcl
+	$(call spare_map,$<,$@,$(ECO_BUILD)/map/patch.sdc)
 
 $(ECO_BUILD)/map/edits.txt: $(ECO_BUILD)/map/mapped.v $(ECO_BUILD)/patch/patch.txt flow/eco_map.py
 	$(PYTHON_EXE) flow/eco_map.py edits $(ECO_BUILD)/patch/patch.txt $(@D)/ports.json $< $(ECO_LIBERTY) $@
