@@ -87,9 +87,11 @@ scan twin (``flow/eco_netlist.tcl``). Four steps follow.
    and the chain port buffers are left out, since the chains stay as they
    are.
 #. ``flow/eco_map.py`` writes the new logic as a module of assignments, which
-   synthesis maps onto the spare types alone for speed against a 2 ns clock of
-   its own (``tools/spare_map.tcl``), and turns the result into a list of
-   edits.
+   synthesis maps onto the spare types alone (``tools/spare_map.tcl``)
+   against the base's times at the module's edges: ``flow/eco_times.tcl``
+   reads when each base signal that the patch reads arrives and when each
+   base pin that it drives is required, on the routed base's extraction at
+   ss. The mapped netlist becomes a list of edits.
 #. ``flow/eco.tcl`` carries the edits out on the routed base. Each new cell
    takes the free spare of its function, of any drive, with the least wire
    to its placed neighbours within 600 um, a new register the spare flop of

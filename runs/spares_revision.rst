@@ -373,6 +373,21 @@ runs from ``u_axis_in.beat_index[2]`` to ``u_rev_addr.run_write`` over 30
 stages, with its capture clock 0.82 ns before its launch clock, which a
 change in metal cannot move, since the clock tree is frozen with its sinks.
 
+The patch was then mapped against the times that the routed base gives at
+its edges, in place of a short clock of its own (commit 32c5674): each base
+signal that it reads arrives when the base's timing at ss says, and each
+output is due by the earliest required time of the base pins that it drives.
+The mapped patch fell from 382 to 304 gates. On ``route-17`` (``eco-14``, by
+hand) the revision took 386 spares in place of 471, and setup at ss in mode
+``func`` went from -2.96 to -2.78 ns (TNS -258 to -248 ns), with 138 slew
+pins in place of 190. The routed netlist is equivalent to the patched RTL,
+the scan shift passes through all 16 chains, and the script still stops on
+the failing case below. The worst path now runs from
+``u_axis_in.beat_index[1]`` through the base gate ``_138990_``, a
+``nand2_1`` that drives 0.105 pF at 1.67 ns of slew, to the spare flop that
+holds a bit of ``top``, whose stream gate's branch arrives 0.81 ns before the
+launching register's.
+
 Failing case
 ------------
 
