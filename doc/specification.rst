@@ -395,16 +395,18 @@ length.
 The revision is made from the base's spare cells in the metal and via
 layers alone, so that it can follow tapeout. Its new logic, together with the
 base gates whose inputs it changes, is mapped onto the spare kinds of section
-Spare cells and placed on free spares of its function, of any drive, within
-600 um of the cells that it reads and drives. Its new registers go on spare
+Spare cells, against the times at which the routed base delivers its inputs
+and needs its outputs, and placed on free spares of its function, of any
+drive, within 600 um of the cells that it reads and drives. Its new registers go on spare
 flops of their reset kind behind the same clock gate, and its constants on the
 spare ties. The cells then move among the free spares to shorten their nets,
 first by wire alone and then with the nets of failing paths weighted. The
 eight bits of ``top`` whose reset value turns to 1 move to set-type spare
 flops, and the flops that held them stay in their chains with no other load.
 ``s_axis_tlast`` is read through the buffer that the base keeps beside its
-pin. Long and slow nets take stronger spares or one spare buffer, and hold
-misses spare delay cells.
+pin. Long and slow nets take stronger spares or one spare buffer, a weak
+base gate that the patch loads hands its function to a stronger spare beside
+it, and hold misses take spare delay cells.
 
 Because a change in metal renames no cell, the registers that the revision
 puts on spare flops carry the spares' names. The synthesized revision that
