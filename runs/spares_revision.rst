@@ -386,7 +386,12 @@ the failing case below. The worst path now runs from
 ``u_axis_in.beat_index[1]`` through the base gate ``_138990_``, a
 ``nand2_1`` that drives 0.105 pF at 1.67 ns of slew, to the spare flop that
 holds a bit of ``top``, whose stream gate's branch arrives 0.81 ns before the
-launching register's.
+launching register's. The nearest free ``nand2_2`` and ``buf_4`` lie 134 and
+122 um from ``_138990_``, beyond the script's reach of 80 um for a stronger
+spare and its allowed detour of 80 um for a buffer. A trial with both at
+160 um, by hand on the same base, came out worse (-3.97 ns, TNS -315 ns),
+since the stronger spares then pull long wires to their inputs, and the
+reaches stay at 80 um.
 
 Failing case
 ------------
