@@ -67,3 +67,5 @@ route-17,1cbc80d,route,0.175,0.0,0.085,2073,0,,spares_revision.rst
 eco-12,1cbc80d,revision on spares (on route-17),-3.129,-318.29,0.085,,0,,spares_revision.rst
 eco-13,0559ccc,revision on spares (on route-17; by hand),-2.965,-258.14,0.085,,0,,spares_revision.rst
 eco-14,32c5674,revision on spares (on route-17; by hand),-2.780,-248.03,0.085,,0,,spares_revision.rst
+signoff-9,1cbc80d,signoff,0.174,0.0,0.085,2073,0,1434501,signoff_9.rst
+eco-15,1cbc80d,signoff,-3.128,-318.1,0.085,,0,1434501,signoff_9.rst
