@@ -620,16 +620,10 @@ proc net_driver {net} {
   }
   return {}
 }
-proc release_spare {spare {free 1}} {
-  set master [[$spare getMaster] getName]
-  regsub {^sky130_fd_sc_hd__} $master {} short
-  regsub "_${short}_\\d+\$" [$spare getName] {} cluster
-  set low [$::block findNet ${cluster}_tie_low]
-  if {$low eq "NULL"} {
-    error "no tie net for the released spare [$spare getName]"
-  }
-  foreach pin [$spare getITerms] {
-    if {[[$pin getMTerm] getSigType] ne "SIGNAL"} {
+# A cell given up keeps its place, its output open and its inputs on a tie.
+proc tie_inputs {cell low} {
+  foreach pin [$cell getITerms] {
+    if {[[$pin getMTerm] getSigType] ne "SIGNAL" || [$pin getNet] eq "NULL"} {
       continue
     }
     touch [$pin getNet]
@@ -639,6 +633,16 @@ proc release_spare {spare {free 1}} {
     }
   }
   touch $low
+}
+proc release_spare {spare {free 1}} {
+  set master [[$spare getMaster] getName]
+  regsub {^sky130_fd_sc_hd__} $master {} short
+  regsub "_${short}_\\d+\$" [$spare getName] {} cluster
+  set low [$::block findNet ${cluster}_tie_low]
+  if {$low eq "NULL"} {
+    error "no tie net for the released spare [$spare getName]"
+  }
+  tie_inputs $spare $low
   if {$free} {
     dict lappend ::free_gates $master [list $spare {*}[centre_of $spare]]
   }
@@ -700,18 +704,7 @@ proc relocate {cell better} {
     release_spare $cell 0
     return
   }
-  set low [nearest_tie [centre_of $cell] 0]
-  foreach pin [$cell getITerms] {
-    if {[[$pin getMTerm] getSigType] ne "SIGNAL" || [$pin getNet] eq "NULL"} {
-      continue
-    }
-    touch [$pin getNet]
-    $pin disconnect
-    if {![$pin isOutputSignal]} {
-      $pin connect $low
-    }
-  }
-  touch $low
+  tie_inputs $cell [nearest_tie [centre_of $cell] 0]
 }
 
 # stronger free spares of a gate's function near a place

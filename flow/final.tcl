@@ -30,4 +30,4 @@ close $report
 
 write_db $stage_dir/final.odb
 write_def $stage_dir/final.def
-write_verilog -remove_cells [concat $tap_master $decap_cells $fill_cells] $stage_dir/final.v
+write_verilog -remove_cells $physical $stage_dir/final.v
