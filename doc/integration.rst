@@ -380,7 +380,7 @@ tree are those of the base revision, so either revision replaces the other
 without a change at the top. A front end that marks no frame sees the base
 revision's behaviour from both.
 
-The base revision carries 2,649 spare cells (specification, section Spare
+The base revision carries 2,961 spare cells (specification, section Spare
 cells), and the end-of-utterance revision is built from them alone: every
 cell, fill included, keeps its type and place, so a change after tapeout
 needs new masks only for li1, mcon, met1, via, met2, via2, met3, via3 and

@@ -602,40 +602,40 @@ the cluster.
      - total
    * - ``inv_1``, ``inv_2``, ``inv_4``
      - 112, 0, 56
-     - 72, 72, 24
-     - 336
+     - 72, 96, 48
+     - 384
    * - ``nand2_1``, ``nand2_2``
      - 112, 56
-     - 96, 144
-     - 408
+     - 96, 192
+     - 456
    * - ``nor2_1``, ``nor2_2``
      - 112, 56
-     - 48, 72
-     - 288
+     - 48, 96
+     - 312
    * - ``nand3_1``, ``nand3_2``, ``nor3_1``, ``nor3_2``
      - 56, 0, 56, 0
      - 24, 24, 24, 24
      - 208
    * - ``a21oi_1``, ``a21oi_2``
      - 84, 0
-     - 48, 48
-     - 180
+     - 48, 72
+     - 204
    * - ``o21ai_1``, ``o21ai_2``
      - 84, 0
-     - 72, 72
-     - 228
+     - 72, 96
+     - 252
    * - ``a22oi_1``, ``a22oi_2``, ``o22ai_1``, ``o22ai_2``
      - 56, 0, 56, 0
      - 24, 24, 24, 24
      - 208
    * - ``xor2_1``, ``xnor2_1``, ``xnor2_2``, ``mux2_1``
      - 28, 28, 0, 56
-     - 24, 24, 24, 24
-     - 208
+     - 24, 24, 48, 24
+     - 232
    * - ``buf_4``, ``buf_8``, ``buf_12``
      - 56, 56, 0
-     - 48, 48, 24
-     - 232
+     - 96, 96, 48
+     - 352
    * - ``dlygate4sd3_1``
      - 56
      - 24
@@ -654,11 +654,11 @@ the cluster.
      - 52
    * - all
      - 1,363
-     - 1,286
-     - 2,649
+     - 1,598
+     - 2,961
 
-The 2,649 spares are 2.0% of the base's 131,885 standard cells other than
-tap, decap and fill cells, beside 129,236 logic cells with the clock tree and
+The 2,961 spares are 2.25% of the base's 131,671 standard cells other than
+tap, decap and fill cells, beside 128,710 logic cells with the clock tree and
 the repair buffers (the final stage's cell count, ``final/cells.txt``). About
 2 to 3% is the usual share, and the figure follows from the two needs below,
 since a cluster of 43 gates and six flops is about the smallest that gives a
@@ -679,18 +679,21 @@ The pool serves the known revision. Its patch, mapped onto the spare kinds
 (section ECO revision), is given in the run record of the revision, and the
 pool holds at least twice its need of each function, counting the drive
 strengths of one function together, since any of them can take a cell. It
-sits where the patch connects: in 24 clusters of about 50 cells, each at the
+sits where the patch connects: in 24 clusters of about 65 cells, each at the
 centre of a group of the registers that the patch reads and changes, found by
 name, 14 among those of ``rev_addr``, 6 among those of ``chunk_seq``, 2 among
 ``axis_in``'s beat counters, and 2 beside ``chunk_seq``'s restart registers,
-which sit beside the register port. About half of its gates are of the second
-drive, which costs little area in the sparse hub and shortens the long hops
-between the patch's cells. Its flops sit on both stream gates beside the
-address generator, for the eight bits of ``top`` whose reset value turns from
-0 to 1 and the new ``short`` registers, and on the free clock elsewhere, for
-the sequencer's new registers. Its buffers and stronger gates are for the
-drive of long nets, such as the stronger cell that a new gate of release
-1.1's revision needed for slew.
+which sit beside the register port. About two thirds of its gates are of the
+second drive or are buffers, which costs little area in the sparse hub. The
+patch loads base gates of the smallest drive, which a change in metal cannot
+resize, so each of them needs a stronger spare of its function or a buffer
+within a few tens of um, and the first builds of the revision used up every
+buffer and second-drive gate of the clusters beside its worst paths. The
+same cells serve the drive of long nets, such as the stronger cell that a
+new gate of release 1.1's revision needed for slew. The pool's flops sit on
+both stream gates beside the address generator, for the eight bits of
+``top`` whose reset value turns from 0 to 1 and the new ``short`` registers,
+and on the free clock elsewhere, for the sequencer's new registers.
 
 Spares count for nothing toward the utilization target. The floorplan
 check reports utilization with and without them.

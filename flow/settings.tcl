@@ -164,12 +164,14 @@ set spare_cluster_flops {
 # netlist. It sits among the registers that the patch reads and changes: the
 # reversal address generator, where most of the patch lands, the chunk
 # sequencer, the input's beat counters, and the restart registers, which sit
-# beside the register port. About half of its gates are of the second drive,
-# which costs little beside the wire in the sparse hub. Flops sit on the
-# stream gates beside the address generator, since the revision turns reset
-# values of top to 1 there and adds short, and on the free clock elsewhere,
-# for the sequencer's new registers. They are of the second drive because a
-# new register's output also carries its scan link.
+# beside the register port. About two thirds of its gates are of the second
+# drive or are buffers, which cost little in the sparse hub, because the
+# revision loads base gates that no metal change can resize, and each needs a
+# stronger spare or a buffer within a few tens of um. Flops sit on the stream
+# gates beside the address generator, since the revision turns reset values
+# of top to 1 there and adds short, and on the free clock elsewhere, for the
+# sequencer's new registers. They are of the second drive because a new
+# register's output also carries its scan link.
 set spare_pool_anchors {
   u_rev_addr.*                14 stream
   u_chunk_seq.*               6  core
@@ -178,9 +180,9 @@ set spare_pool_anchors {
 }
 set spare_pool_columns 5
 set spare_pool_gates {
-  inv_1 3  inv_2 3  inv_4 1  nand2_1 4  nand2_2 6  nor2_1 2  nor2_2 3  o21ai_1 3  o21ai_2 3
-  a21oi_1 2  a21oi_2 2  nand3_1 1  nand3_2 1  nor3_1 1  nor3_2 1  a22oi_1 1  a22oi_2 1
-  o22ai_1 1  o22ai_2 1  xor2_1 1  xnor2_1 1  xnor2_2 1  mux2_1 1  buf_4 2  buf_8 2  buf_12 1
+  inv_1 3  inv_2 4  inv_4 2  nand2_1 4  nand2_2 8  nor2_1 2  nor2_2 4  o21ai_1 3  o21ai_2 4
+  a21oi_1 2  a21oi_2 3  nand3_1 1  nand3_2 1  nor3_1 1  nor3_2 1  a22oi_1 1  a22oi_2 1
+  o22ai_1 1  o22ai_2 1  xor2_1 1  xnor2_1 1  xnor2_2 2  mux2_1 1  buf_4 4  buf_8 4  buf_12 2
   dlygate4sd3_1 1
 }
 set spare_pool_flops {
