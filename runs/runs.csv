@@ -69,3 +69,9 @@ eco-13,0559ccc,revision on spares (on route-17; by hand),-2.965,-258.14,0.085,,0
 eco-14,32c5674,revision on spares (on route-17; by hand),-2.780,-248.03,0.085,,0,,spares_revision.rst
 signoff-9,1cbc80d,signoff,0.174,0.0,0.085,2073,0,1434501,signoff_9.rst
 eco-15,1cbc80d,signoff,-3.128,-318.1,0.085,,0,1434501,signoff_9.rst
+route-18,d825799,route,0.175,0.0,0.085,1985,0,,spares_revision.rst
+eco-16,d825799,revision on spares (on route-18),-2.152,-112.46,,,0,,spares_revision.rst
+eco-17,d825799,revision on spares (on route-18; trial script not kept),-2.485,-96.79,,,,,spares_revision.rst
+eco-18,d825799,revision on spares (on route-18; trial script not kept),-2.154,-127.68,,,,,spares_revision.rst
+eco-19,d825799,revision on spares (on route-18; trial script not kept),-2.252,-139.44,,,0,,spares_revision.rst
+eco-20,d825799,revision on spares (on route-18; trial script not kept),-2.557,-188.32,,,0,,spares_revision.rst

@@ -101,11 +101,43 @@ pins, no violation), and the comparison of both revisions' delivered
 constraints with their own (440 port slacks each in every mode and corner,
 at most 0.1 ps apart).
 
+Release runs
+------------
+
+After the closing run, ``signoff run --release`` ran on both configurations
+in the same build, each into a folder of its own (``--out``), one after the
+other. The release bars take an open item as a failure.
+
+.. code-block:: text
+
+   base revision, signoff/blstm_enc.toml --release
+   FAIL  mutants      1 of 2 items passed, 3083 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent)
+   PASS  slack        45 of 45 items passed, 736 s
+   PASS  drc          3 of 3 items passed, 4544 s
+   SIGNOFF FAIL blstm_enc (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+
+   end-of-utterance revision, signoff/blstm_enc_eco.toml --release
+   FAIL  electrical   11 of 19 items passed, 625 s
+           fail slew/func/ss_100C_1v60: 192 pins over; worst spare_pool_4_nor3_2_0/B 2.131 ns (at most 0.75)
+           fail capacitance/func/ss_100C_1v60: 4 pins over; worst _138990_/Y 135.9 fF (at most 93.39)
+   FAIL  slack        44 of 45 items passed, 653 s
+           fail setup/func/ss_100C_1v60: -3.1278 ns (at least 0), u_rev_addr.g_stream[0].top[0]$_DFFE_PP1P_/Q to u_chunk_seq.fetch_word[2]$_DFFE_PP0P_/D; 158 of 43124 endpoints miss, by 318.1 ns in all
+   PASS  frozen       9 of 9 items passed, 882 s
+   PASS  equiv        6 of 6 items passed, 611 s
+   PASS  rtl          7 of 7 items passed, 2032 s
+   PASS  drc          3 of 3 items passed, 4187 s
+   SIGNOFF FAIL blstm_enc-eco (not signed off): 29 passed; failed: slack, electrical; not applicable: rebuilt, levels, faults
+
+Both verdicts are SIGNOFF FAIL, on exactly the items that the closing run
+left open and ``signoff/pending`` lists: the base's mutant bar (25 of 30
+caught against 85%), and the revision's setup and slew at ss. Every figure
+equals the closing run's (base setup +0.1744 ns, hold +0.0845 ns, 332.1 mW;
+revision setup -3.1278 ns, 192 slew pins). Release 1.2 is therefore not
+signed off.
+
 Not run
 -------
 
-``signoff run --release`` on either configuration was not run in this
-release's closing work, since each whole run takes over an hour; it is the
-next step. The revision script's two later steps (commits 0559ccc and
-32c5674) were run by hand on ``route-17`` (``eco-13``, ``eco-14``) but not
-in a whole run.
+The revision script's two later steps (commits 0559ccc and 32c5674) were
+run by hand on ``route-17`` (``eco-13``, ``eco-14``) but not in a whole run.

@@ -393,6 +393,95 @@ spare and its allowed detour of 80 um for a buffer. A trial with both at
 since the stronger spares then pull long wires to their inputs, and the
 reaches stay at 80 um.
 
+A larger pool
+-------------
+
+On ``eco-14`` 141 of the 158 failing endpoints start at the registers of
+``top`` and pass the same four base gates: ``_099967_`` (``inv_1``, nine
+loads where the base gave it four), ``_117457_`` (``nand2_1``),
+``_139639_`` (``xnor2_1``, 1.48 ns) and ``_139640_`` (``and3_1``, 1.04 ns).
+Pool cluster 7 sits within 60 um of all four, but every buffer and
+second-drive gate in it and in its neighbours had been taken, and the
+nearest free spares were ``inv_1``, ``mux2_1`` and ``xnor2_1``. The pool's
+clusters therefore got four ``buf_4`` and four ``buf_8`` in place of two, two
+``buf_12``, ``inv_4`` and ``xnor2_2`` in place of one, eight ``nand2_2`` in
+place of six, and one more each of ``inv_2``, ``nor2_2``, ``o21ai_2`` and
+``a21oi_2`` (commit d825799): 1,598 pool cells and 2,961 spares in all.
+The base of this pool (``route-18``, in a working folder) routed with the
+same flow figures as ``route-17``: setup +0.175 ns and hold +0.085 ns at the
+final extraction, 1,985 tracks of global route overflow, 128,710 logic
+cells. The unchanged revision script on it (``eco-16``) left fewer and
+shallower misses. Four changes of the script were then tried on the same
+base, and none was kept:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - base and script
+     - WNS at ss (ns)
+     - TNS (ns)
+     - slew pins, outputs over capacitance (flow)
+   * - ``eco-14``
+     - ``route-17``, script of commit 32c5674
+     - -2.78
+     - -248.0
+     - 138
+   * - ``eco-16``
+     - ``route-18``, same script
+     - -2.15
+     - -112.5
+     - 47, 1
+   * - ``eco-17``
+     - ``eco-16`` with net weights that only grow from one timed round to the next, four rounds, and the assignment of the best round kept
+     - -2.48
+     - -96.8
+     - 51 pins over either limit
+   * - ``eco-18``
+     - ``eco-16`` with a net that already has a spare buffer getting that buffer strengthened, never a second one in series
+     - -2.15
+     - -127.7
+     - 57, 1
+   * - ``eco-19``
+     - ``eco-16`` with a buffer for the far loads of a first-drive driver taken among ``buf_4`` cells first (2.4 fF of input against 8.9 fF for a ``buf_12``), and among ``buf_4`` and ``buf_8`` for a second-drive driver
+     - -2.25
+     - -139.4
+     - not counted
+   * - ``eco-20``
+     - ``eco-16`` with every base gate that reads a new cell and drives one taken into the patch as well, until none is left (20 more gates, 299 in all)
+     - -2.56
+     - -188.3
+     - 41, 1
+
+In ``eco-17`` the first round's assignment was the best on placement
+estimates (-2.87 ns; the moves of the first round took it to -4.79 ns), so
+the refinement was undone. After routing and the repair rounds it ended
+0.33 ns worse than the refined assignment of ``eco-16``, so the placement
+estimate does not rank assignments well enough to choose among them.
+``eco-18`` changed the worst slack by nothing. In ``eco-19`` a ``buf_4``
+took the far loads of ``remap27122`` on the worst path, which then took
+0.76 ns in place of 1.02, but the spare ``a21oi_2`` behind it ended with
+twice the load (39 fF) and took 0.27 ns more, and the worst slack fell by
+0.10 ns. ``eco-20`` took the base gates that lie between two cells of the
+patch into it, so that the mapping could rebuild those stretches on spares
+of the drive that their times ask for. The weak base gates at the patch's new
+edge then drove its cells in the pool instead (``_117473_``, an ``o22ai_1``,
+1.08 ns at 1.19 ns of slew, and ``_139634_``, an ``xor2_1``, 1.18 ns), and
+setup fell by 0.40 ns.
+
+On ``eco-16`` 119 of the 125 failing endpoints start at ``base`` registers
+of ``rev_addr``. Their worst path (-2.03 ns) runs from
+``u_rev_addr.g_stream[1].base[2]`` to ``g_ring[0].u_ring_ctrl.ring_addr1[0]``
+through spares and base gates in turn. The base gates ``remap27122``
+(``a21oi_1``, 1.02 ns at 1.08 ns of slew) and ``_117484_`` (``and3_1``, 0.96
+ns) now drive a ``buf_12`` that takes the patch's far loads, plus one near
+patch load each, and their base loads stay on the weak drive. The worst path
+of all (-2.15 ns), from ``u_axis_in.beat_index[1]`` to
+``u_rev_addr.run_write``, has 0.32 ns of slack in the base and gains six
+spare gates and five spare buffers across pools 11, 5, 3, 9 and 8, 2.9 ns
+in all. Its capture clock arrives 0.62 ns before its launch clock (0.31 ns
+after reconvergence pessimism).
+
 Failing case
 ------------
 
@@ -409,13 +498,17 @@ copies of each new register. It stops before any edit:
 Open
 ----
 
-- Setup of the revision at ss, 5.0 ns short on the script's estimate, for the
-  cause above. Closing it needs spares that can stand where release 1.1's
-  tool put the new cells: a denser pool spread along the comparators and the
-  sequencer rather than in rings around the units' centres, the pass-start
-  logic of both streams among the ``top`` registers, and a pool beside the
-  restart registers that takes their whole cone.
-- ``nand3_1`` stood at 1.7 times its need in the pool for the revision of
-  the closing run; the revision of commit 5690d0d needs 12, 2.5 times less
-  than the pool holds.
+- Setup of the revision at ss, 2.15 ns short on the flow's extraction of
+  ``eco-16`` (TNS -112 ns), and the slew limit on 47 pins. Each base gate of
+  the first drive whose net the patch extends, and each one at the patch's
+  edge, needs a stronger spare of its function or a buffer within a few tens
+  of um. The pool's clusters sit at the centres of register groups, 50 to
+  100 um from many of those gates, and the remedies tried within the script
+  (``eco-17`` to ``eco-20``) moved the misses between such gates without
+  removing them. A plan that puts a buffer and a second-drive spare beside
+  each base gate that the known patch reads, found from the patch of the
+  synthesized base before placement, has not been tried.
+- The capture clocks of the worst endpoints arrive up to 0.62 ns before their
+  launch clocks, about 0.3 ns after reconvergence pessimism, which the frozen
+  tree keeps.
 - met4 and via3 in the change's masks.
