@@ -140,11 +140,11 @@ Clocks
 the west edge. The top must not time paths between them beyond the block's
 own ``set_max_delay`` of one core period. The table gives the insertion delay
 from each clock pin to the block's registers and SRAM clock pins in functional
-mode on layout ``route-17`` of release 1.2, whose tree balances the SRAM
+mode on layout ``route-18`` of release 1.2, whose tree balances the SRAM
 clock pins with the registers and takes the spare flops as sinks (clock
 report of the final stage, on the extraction that the sign-off uses). Each
 figure is the mean over the sinks and the range from the earliest to the
-latest, with 5% OCV. Shift mode arrives 0.02 to 0.04 ns later with the same
+latest, with 5% OCV. Shift mode arrives 0.01 to 0.04 ns later with the same
 range. Release 1.1 had 6.31 ns (5.81 to 7.05) at the registers and 6.41 ns at
 the SRAM clock pins at ss.
 
@@ -158,19 +158,19 @@ the SRAM clock pins at ss.
      - ff mean (spread)
    * - ``clk_core``
      - 17,836 registers
-     - 7.44 ns (6.91 to 8.05)
-     - 4.20 ns (3.83 to 4.60)
-     - 2.83 ns (2.54 to 3.10)
+     - 6.25 ns (5.82 to 6.87)
+     - 3.52 ns (3.24 to 3.88)
+     - 2.37 ns (2.16 to 2.61)
    * - ``clk_core``
      - 26 SRAM clock pins
-     - 7.49 ns (6.94 to 8.11)
-     - 4.21 ns (3.88 to 4.53)
-     - 2.82 ns (2.60 to 3.06)
+     - 6.33 ns (5.92 to 6.89)
+     - 3.53 ns (3.28 to 3.83)
+     - 2.36 ns (2.17 to 2.58)
    * - ``clk_reg``
      - 90 registers
-     - 1.23 ns (1.15 to 1.31)
-     - 0.72 ns (0.67 to 0.77)
-     - 0.50 ns (0.47 to 0.54)
+     - 1.21 ns (1.14 to 1.28)
+     - 0.69 ns (0.65 to 0.74)
+     - 0.48 ns (0.45 to 0.51)
 
 The port budgets count from the mean arrival at the registers, not from the
 clock pin. An input delay of 3.9 ns therefore means that the top's data must

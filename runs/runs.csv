@@ -75,3 +75,5 @@ eco-17,d825799,revision on spares (on route-18; trial script not kept),-2.485,-9
 eco-18,d825799,revision on spares (on route-18; trial script not kept),-2.154,-127.68,,,,,spares_revision.rst
 eco-19,d825799,revision on spares (on route-18; trial script not kept),-2.252,-139.44,,,0,,spares_revision.rst
 eco-20,d825799,revision on spares (on route-18; trial script not kept),-2.557,-188.32,,,0,,spares_revision.rst
+signoff-10,d825799,signoff,0.176,0.0,0.092,1985,0,1435622,signoff_10.rst
+eco-21,d825799,signoff,-2.150,-112.2,0.092,,0,1435622,signoff_10.rst

@@ -2,33 +2,33 @@ name,figure,value
 blstm_enc,bench_frame_cycles,391.5
 blstm_enc,bench_steady_from_ns,545194
 blstm_enc,bench_steady_to_ns,997142
-blstm_enc,cell_area_um2,1.4345e+06
+blstm_enc,cell_area_um2,1.43562e+06
 blstm_enc,core_area_um2,7.97555e+06
 blstm_enc,die_area_um2,8.037e+06
 blstm_enc,excepted_endpoints,2748
 blstm_enc,exceptions,16
-blstm_enc,hold_slack_ns,0.084516
+blstm_enc,hold_slack_ns,0.09177
 blstm_enc,max_delays_ns,9.62
 blstm_enc,period_ns,9.62
-blstm_enc,power_mw,332.106
-blstm_enc,setup_slack_ns,0.174404
+blstm_enc,power_mw,330.683
+blstm_enc,setup_slack_ns,0.175498
 blstm_enc,synth_cells,102754
 blstm_enc,timed_endpoints,88858
-blstm_enc,wire_length_um,7.60212e+06
+blstm_enc,wire_length_um,7.58379e+06
 blstm_enc-eco,bench_frame_cycles,391.5
 blstm_enc-eco,bench_steady_from_ns,545194
 blstm_enc-eco,bench_steady_to_ns,997142
-blstm_enc-eco,cell_area_um2,1.4345e+06
+blstm_enc-eco,cell_area_um2,1.43562e+06
 blstm_enc-eco,core_area_um2,7.97555e+06
 blstm_enc-eco,die_area_um2,8.037e+06
 blstm_enc-eco,eco_cells,0
 blstm_enc-eco,excepted_endpoints,2774
 blstm_enc-eco,exceptions,16
-blstm_enc-eco,hold_slack_ns,0.084516
+blstm_enc-eco,hold_slack_ns,0.09177
 blstm_enc-eco,max_delays_ns,9.62
 blstm_enc-eco,period_ns,9.62
-blstm_enc-eco,power_mw,332.15
-blstm_enc-eco,setup_slack_ns,-3.12775
+blstm_enc-eco,power_mw,330.708
+blstm_enc-eco,setup_slack_ns,-2.15025
 blstm_enc-eco,synth_cells,102326
 blstm_enc-eco,timed_endpoints,88910
-blstm_enc-eco,wire_length_um,7.6602e+06
+blstm_enc-eco,wire_length_um,7.63256e+06

@@ -482,6 +482,51 @@ spare gates and five spare buffers across pools 11, 5, 3, 9 and 8, 2.9 ns
 in all. Its capture clock arrives 0.62 ns before its launch clock (0.31 ns
 after reconvergence pessimism).
 
+The closing run of commit d825799 (``eco-21``, ``runs/signoff_10.rst``)
+rebuilt ``eco-16`` exactly. The spares that it took, by function
+(``build/eco/route/spares_used.txt`` gives each one's type and place), and
+what stays free in the pool, whose clusters all lie within the script's
+reach of 600 um of the patch:
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - pool
+     - taken from the pool
+     - taken from general clusters
+     - left in the pool
+   * - ``nand2``, ``nor2``, ``inv``
+     - 288, 144, 216
+     - 58, 39, 46
+     - 1, 0, 1
+     - 230, 105, 170
+   * - ``o21ai``, ``a21oi``, ``nand3``, ``nor3``
+     - 168, 120, 48, 48
+     - 36, 36, 11, 10
+     - 0, 1, 0, 0
+     - 132, 84, 37, 38
+   * - ``a22oi``, ``o22ai``, ``xor2``, ``xnor2``, ``mux2``
+     - 48, 48, 24, 72, 24
+     - 12, 13, 12, 8, 0
+     - 0, 0, 0, 0, 0
+     - 36, 35, 12, 64, 24
+   * - buffers, delay cells
+     - 240, 24
+     - 104, 1
+     - 3, 0
+     - 136, 23
+   * - ``sdfrtp``, ``sdfstp``
+     - 24, 38
+     - 5, 8
+     - 0, 0
+     - 19, 30
+
+The free cells left in the pool are spread over its 24 clusters, so the
+count alone does not show what is left beside a given base gate. Of the ten
+buffers of each cluster, clusters 1 and 7, beside the worst paths, used all,
+and clusters 3, 5 and 15 used nine.
+
 Failing case
 ------------
 
