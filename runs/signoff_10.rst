@@ -122,10 +122,27 @@ route (572 of 572 nets, 222 of 222 pins, no violation), and the comparison of
 both revisions' delivered constraints with their own (440 port slacks each
 in every mode and corner, at most 0.094 ps apart).
 
+Release run
+-----------
+
+After the closing run, ``signoff run --release`` ran on the base
+configuration in the same build, into a folder of its own:
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 1792 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent)
+   PASS  slack        45 of 45 items passed, 404 s
+   PASS  drc          3 of 3 items passed, 2537 s
+   SIGNOFF FAIL blstm_enc (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+
+It fails on the mutant bar alone, with every figure of ``signoff-10``.
+
 Not run
 -------
 
-``signoff run --release`` was not run on this commit. It ran on the closing
-build of commit 1cbc80d (``runs/signoff_9.rst``), where it failed exactly
-the items that the closing run had left open; this run leaves the same items
-open, with smaller misses for the revision.
+``signoff run --release`` was not run on the revision of this commit, since
+the whole run takes about an hour. It ran on the closing build of commit
+1cbc80d (``runs/signoff_9.rst``), where it failed exactly the items that the
+closing run had left open; this run leaves the same items open, with smaller
+misses.
