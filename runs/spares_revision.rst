@@ -396,16 +396,16 @@ reaches stay at 80 um.
 A larger pool
 -------------
 
-On ``eco-14`` 141 of the 158 failing endpoints start at the registers of
-``top`` and pass the same four base gates: ``_099967_`` (``inv_1``, nine
-loads where the base gave it four), ``_117457_`` (``nand2_1``),
-``_139639_`` (``xnor2_1``, 1.48 ns) and ``_139640_`` (``and3_1``, 1.04 ns).
-Pool cluster 7 sits within 60 um of all four, but every buffer and
-second-drive gate in it and in its neighbours had been taken, and the
-nearest free spares were ``inv_1``, ``mux2_1`` and ``xnor2_1``. The pool's
-clusters therefore got four ``buf_4`` and four ``buf_8`` in place of two, two
-``buf_12``, ``inv_4`` and ``xnor2_2`` in place of one, eight ``nand2_2`` in
-place of six, and one more each of ``inv_2``, ``nor2_2``, ``o21ai_2`` and
+On ``eco-15`` 141 of the 158 failing endpoints start at the registers of
+``top``, and the most delay on them lies in four base gates: ``_099967_``
+(``inv_1``, nine loads where the base gave it four), ``_117457_``
+(``nand2_1``), ``_139639_`` (``xnor2_1``, 1.48 ns) and ``_139640_``
+(``and3_1``, 1.04 ns). Pool cluster 7 sits within 60 um of all four, but no
+free buffer was left within 120 um of them and no free second-drive gate
+within 80 um; the nearest free spares were ``inv_1``, ``mux2_1`` and
+``xnor2_1``. The pool's clusters therefore got four ``buf_4`` and four
+``buf_8`` in place of two, two ``buf_12``, ``inv_4`` and ``xnor2_2`` in place
+of one, eight ``nand2_2`` in place of six, and one more each of ``inv_2``, ``nor2_2``, ``o21ai_2`` and
 ``a21oi_2`` (commit d825799): 1,598 pool cells and 2,961 spares in all.
 The base of this pool (``route-18``, in a working folder) routed with the
 same flow figures as ``route-17``: setup +0.175 ns and hold +0.085 ns at the
