@@ -689,7 +689,7 @@ second drive or are buffers, which costs little area in the sparse hub. The
 patch loads base gates of the smallest drive, which a change in metal cannot
 resize, so each of them needs a stronger spare of its function or a buffer
 within a few tens of um, and the first builds of the revision used up every
-buffer and second-drive gate of the clusters beside its worst paths. The
+buffer and second-drive gate of the cluster beside its worst paths. The
 same cells serve the drive of long nets, such as the stronger cell that a
 new gate of release 1.1's revision needed for slew. The pool's flops sit on
 both stream gates beside the address generator, for the eight bits of
