@@ -461,6 +461,7 @@ check-sdc-selftest: check-sdc-standalone-selftest scripts/port_slacks.tcl script
 
 include scripts/ci.mk
 include eco/eco.mk
+include tb/race.mk
 include tools/checks.mk
 include formal/model.mk
 
@@ -478,5 +479,5 @@ signoff:
 	signoff run signoff/$(DESIGN).toml -j 6 --record || touch $(SIGNOFF_FAILED)/base
 	signoff run signoff/$(DESIGN)_eco.toml -j 6 --record || touch $(SIGNOFF_FAILED)/eco
 	$(MAKE) -k equiv-final equiv-eco check-scan eco-check-scan check-xprop check-floorplan check-abstract \
-		check-sdc eco-check-sdc timing-paths eco-timing-paths || touch $(SIGNOFF_FAILED)/checks
+		check-sdc eco-check-sdc timing-paths eco-timing-paths check-reset-race || touch $(SIGNOFF_FAILED)/checks
 	@failed=$$(ls $(SIGNOFF_FAILED)); [ -z "$$failed" ] || { echo "signoff failed: $$failed"; exit 1; }

@@ -1,7 +1,7 @@
 # continuous integration
 # Each step runs even when an earlier one fails, and the tally closes the log.
 CI_OUT := build/signoff
-CI_STEPS := ci-model ci-function ci-flow ci-early ci-floorplan ci-handoff ci-netlist ci-eco
+CI_STEPS := ci-model ci-function ci-race ci-flow ci-early ci-floorplan ci-handoff ci-netlist ci-eco
 
 .PHONY: ci $(CI_STEPS)
 
@@ -20,6 +20,9 @@ ci-model:
 
 ci-function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci_function
+
+# the reset races on the RTL of both revisions, and the run's own check on planted races
+ci-race: check-reset-race check-reset-race-selftest
 
 # the flow at full size through detailed routing, held to its gates
 ci-flow: final

@@ -16,11 +16,14 @@ module blstm_enc_tb;
   localparam int CORE_UP_PORT_EDGES = 3;
   localparam int RESTART_CYCLES = 100;
   localparam int SYNC_EDGES = 3;
+  localparam int CORE_DOWN_EDGES = 2;
   localparam real RESET_NS = 160.0;
   localparam int STREAM_FRAMES = 4096;
   localparam int INPUT_FRAMES = 8192;
   localparam int PASSES = 1024;
   localparam int IDLE_CYCLES = 40000;
+  localparam int GAP_TRIALS = 12;
+  localparam int GAP_DELAY = 120;
   localparam longint CYCLE_LIMIT = 3000000;
 
   localparam logic [12:0] PARAM_BASE = 13'h1000;
@@ -105,6 +108,7 @@ module blstm_enc_tb;
   int disable_frame = -1;
   bit marks_off = 1'b0;
   bit step_sweep = 1'b0;
+  bit pause_after_short = 1'b0;
   bit check_latency = 1'b0;
   bit failed = 1'b0;
   bit powered = 1'b0;
@@ -363,9 +367,11 @@ module blstm_enc_tb;
   bit reg_ack_kept = 1'b0;
   bit reg_ack_held = 1'b0;
   bit reg_open_memory_read = 1'b0;
+  bit reg_open_status_read = 1'b0;
   longint reg_start = 0;
   longint reg_deadline = 0;
   longint core_fall_cycle = -1000;
+  bit core_fall_at_edge = 1'b0;
   longint core_rise_cycle = -1000;
   longint port_rise_cycle = -1000;
   int reg_reset_count = 0;
@@ -373,6 +379,11 @@ module blstm_enc_tb;
   int reg_held_worst = -1;
   longint reg_ack_cycle = -1;
   logic [31:0] reg_ack_data = '0;
+
+  // a STATUS read of BUSY 0 with CTRL.ENABLE clear, which no output beat may follow before the next enable
+  bit enabled = 1'b0;
+  bit idle_read = 1'b0;
+  longint idle_read_cycle = 0;
 
   // clk_reg edges from the release of rst_core_n until the port may start an access: the restart after reset
   // (under RESTART_CYCLES of clk_core) and the two-flop synchronizer that brings its end to the port
@@ -481,12 +492,19 @@ module blstm_enc_tb;
                    reg_start, note));
   endfunction
 
-  // an access open at the fall of rst_core_n is cut, unless its registered reg_ack has already risen, and one not
-  // yet started waits for the restart. A fall at the very clk_reg edge that raises reg_ack may go either way.
+  // An access open at the fall of rst_core_n is cut, unless its registered reg_ack has already risen, and one not
+  // yet started waits for the restart. The port learns of the fall through a two-flop synchronizer, so an access
+  // whose reg_ack the next CORE_DOWN_EDGES clk_reg edges raise may still end normally (the bench sees that reg_ack
+  // one edge later), and one that starts at them may be cut. A fall at a clk_reg edge moves that window by one edge.
+  function automatic longint core_down_cycle();
+    return core_fall_cycle + CORE_DOWN_EDGES + (core_fall_at_edge ? 1 : 0);
+  endfunction
+
   always @(negedge rst_core_n) begin
     core_free_known = 1'b0;
     core_free_unsure = 1'b0;
     core_fall_cycle = reg_cycle;
+    core_fall_at_edge = at_reg_edge();
     if (reg_open && !reg_held) begin
       if (at_reg_edge()) begin
         reg_cut_at_edge = 1'b1;
@@ -513,9 +531,11 @@ module blstm_enc_tb;
     reg_cut_at_edge = 1'b0;
     reg_kept = 1'b0;
     reg_held = core_holding();
+    if (!rst_core_n && reg_cycle <= core_down_cycle()) reg_cut_at_edge = 1'b1;
     reg_start = reg_cycle;
     reg_open_write = reg_we;
     reg_open_memory_read = !reg_we && reg_addr < CTRL_ADDRESS;
+    reg_open_status_read = !reg_we && reg_addr == STATUS_ADDRESS;
     reg_deadline = reg_cycle + ACK_CYCLES;
     // the first access after a port reset may wait for the core side to finish the one that the reset cut
     if (reg_cycle <= port_rise_cycle + ACK_CYCLES) reg_deadline = port_rise_cycle + SYNC_EDGES + 2 * ACK_CYCLES;
@@ -536,6 +556,10 @@ module blstm_enc_tb;
         end
 
         if (reg_ack) begin
+          if (reg_cut && reg_cycle <= core_down_cycle() + 1) begin
+            reg_cut = 1'b0;
+            reg_cut_at_edge = 1'b1;
+          end
           if (!reg_open) fail("reg_ack with no access open");
           if (reg_ack_before) fail("reg_ack is high for more than one cycle");
           if ($isunknown(reg_rdata)) fail("reg_rdata is unknown in reg_ack");
@@ -555,11 +579,15 @@ module blstm_enc_tb;
             if (reg_cycle > reg_deadline) begin
               fail($sformatf("reg_ack came %0d clk_reg cycles after the start%s", reg_cycle - reg_start, access_note()));
             end
-            if (reg_held && !reg_cut) begin
+            if (reg_held && !reg_cut && !reg_cut_at_edge) begin
               if (reg_cycle - core_rise_cycle > reg_held_worst) reg_held_worst = int'(reg_cycle - core_rise_cycle);
             end else if (reg_deadline == reg_start + ACK_CYCLES && reg_cycle - reg_start > reg_ack_worst) begin
               reg_ack_worst = int'(reg_cycle - reg_start);
             end
+          end
+          if (reg_open_status_read && !reg_rdata[0] && !enabled && !reg_cut && !reg_cut_at_edge && !idle_read) begin
+            idle_read = 1'b1;
+            idle_read_cycle = core_cycle;
           end
           reg_open = 1'b0;
           reg_ack_cycle = reg_cycle;
@@ -586,7 +614,6 @@ module blstm_enc_tb;
 
   // register port driver
   bit may_be_enabled = 1'b0;
-  bit enabled = 1'b0;
   int enable_generation = 0;
   longint enable_cycle = 0;
   bit restart_window = 1'b0;
@@ -606,6 +633,7 @@ module blstm_enc_tb;
     if (write && address == CTRL_ADDRESS && data[0]) begin
       may_be_enabled = 1'b1;
       enable_generation++;
+      idle_read = 1'b0;
     end
     reg_req = 1'b1;
     reg_we = write;
@@ -681,6 +709,21 @@ module blstm_enc_tb;
       if (core_cycle > deadline) begin
         fail($sformatf("STATUS.BUSY did not fall (pen %0d of %0d and mic %0d of %0d frames received)", expect_head[0],
                        expect_total[0], expect_head[1], expect_total[1]));
+      end
+    end while (status[0]);
+  endtask
+
+  // STATUS read back to back until BUSY falls. A read that starts more than limit cycles after since and still
+  // returns BUSY fails the run.
+  task automatic wait_drained(input longint since, input int limit, input string what);
+    logic [31:0] status;
+    longint start;
+    do begin
+      start = core_cycle;
+      reg_read(STATUS_ADDRESS, status);
+      if (status[0] && start > since + limit) begin
+        fail($sformatf("STATUS.BUSY still set %0d cycles after %s, limit %0d (pen %0d and mic %0d frames received)",
+                       start - since, what, limit, expect_head[0], expect_head[1]));
       end
     end while (status[0]);
   endtask
@@ -920,6 +963,10 @@ module blstm_enc_tb;
             fail($sformatf("m_axis_tlast is %b on beat %0d", m_axis_tlast, out_beat));
           end
           if (m_axis_tready) begin
+            if (idle_read) begin
+              fail($sformatf("an output beat was taken %0d cycles after STATUS read BUSY 0 with CTRL.ENABLE clear",
+                             core_cycle - idle_read_cycle));
+            end
             progress++;
             out_taken_data = m_axis_tdata;
             out_taken_user = m_axis_tuser;
@@ -997,6 +1044,7 @@ module blstm_enc_tb;
       enabled = 1'b0;
       enable_generation++;
       restart_window = 1'b0;
+      idle_read = 1'b0;
     end
     if (register) rst_reg_n = 1'b0;
     #1;
@@ -1133,7 +1181,49 @@ module blstm_enc_tb;
     join
   endtask
 
+  // frames of the utterance of an input frame, counted up to that frame
+  function automatic int utterance_length(input int frame);
+    int stream;
+    int count;
+    stream = int'(input_control(frame)[0]);
+    count = 0;
+    for (int i = frame; i >= 0; i--) begin
+      logic [31:0] control;
+      control = input_control(i);
+      if (int'(control[0]) == stream) begin
+        if (i != frame && control[1]) break;
+        count++;
+        if (control[2]) break;
+      end
+      if (control[3]) break;
+    end
+    return count;
+  endfunction
+
+  // a disable shortly after the end mark of a short utterance, while its one pass runs in the ECO revision
+  task automatic pause_after_mark(input int frame);
+    longint disabled;
+    after_core_edges(100);
+    reg_write(CTRL_ADDRESS, '0);
+    disabled = core_cycle;
+    wait_drained(disabled, PASS_CYCLES, $sformatf("the disable after the end mark of input frame %0d", frame));
+    $display("disabled after the end of a %0d-frame %s utterance, STATUS.BUSY fell within %0d cycles",
+             utterance_length(frame), stream_name(int'(input_control(frame)[0])), core_cycle - disabled);
+    reg_write(CTRL_ADDRESS, ENABLE);
+  endtask
+
   task automatic run_frames();
+    int pause_frame;
+    pause_frame = -1;
+    for (int i = 0; i < frame_total && pause_after_short && pause_frame < 0; i++) begin
+      int length;
+      length = utterance_length(i);
+      if (input_control(i)[1] && length >= 11 && length <= 24) pause_frame = i;
+    end
+    if (pause_after_short && pause_frame < 0) begin
+      fail($sformatf("case %s has no marked utterance of 11 to 24 frames", case_name));
+    end
+
     for (int i = 0; i < frame_total; i++) begin
       logic [31:0] control;
       bit reset_next;
@@ -1160,6 +1250,7 @@ module blstm_enc_tb;
       if (step_sweep && i == 1) after_core_edges(2 * STEP_CYCLES);
       if (step_sweep && i > 1) after_core_edges(STEP_CYCLES - 8 + i - 2);
       send_frame(i);
+      if (i == pause_frame) pause_after_mark(i);
       if (reset_next) wait (traffic_reset_done);
     end
   endtask
@@ -1346,12 +1437,62 @@ module blstm_enc_tb;
     return int'((disabled - first_frame) / STEP_CYCLES) + 2;
   endfunction
 
-  // a disable early in pass 0, then an enable for one step, starts pass 1 of the microphone utterance. The second
-  // disable stops the forward steps before frame 15 is sent, so pass 1 waits for the output slot of frame 47 with
-  // the reverse lanes busy, and the enable after that must load the forward biases alone and resume.
+  // clk_core cycles after which the two clocks return to the same phase
+  function automatic int clock_pattern_cycles();
+    longint core_ps;
+    longint reg_ps;
+    longint a;
+    longint b;
+    core_ps = longint'(core_period_ns * 1000.0);
+    reg_ps = longint'(reg_period_ns * 1000.0);
+    a = core_ps;
+    b = reg_ps;
+    while (b != 0) begin
+      longint r;
+      r = a % b;
+      a = b;
+      b = r;
+    end
+    return int'(reg_ps / a);
+  endfunction
+
+  // short enables of frames that hold their reverse half alone, each ended by a disable and STATUS reads back to
+  // back. Every trial starts at the same phase of the two clocks and moves its disable one clk_core cycle later, so
+  // that the reads, 10 to 11 cycles apart, sample every cycle around the end of the last forward step in one trial
+  // or another.
+  task automatic gap_sweep();
+    longint origin;
+    int pattern;
+    int first;
+    int sent;
+    first = expect_head[1];
+    reg_period_ns = load_period_ns;
+    after_reg_edges(2);
+    origin = core_cycle;
+    pattern = clock_pattern_cycles();
+    for (int trial = 0; trial < GAP_TRIALS; trial++) begin
+      while ((core_cycle - origin) % pattern != 0) after_core_edges(1);
+      sent = expect_head[1];
+      reg_write(CTRL_ADDRESS, ENABLE);
+      after_core_edges(GAP_DELAY + trial);
+      reg_write(CTRL_ADDRESS, '0);
+      wait_drained(core_cycle, 3 * STEP_CYCLES, $sformatf("the disable of gap trial %0d", trial));
+      after_core_edges(64);
+      if (expect_head[1] == sent) fail($sformatf("gap trial %0d sent no frame", trial));
+    end
+    $display("gap sweep: %0d trials sent mic frames %0d to %0d", GAP_TRIALS, first, expect_head[1] - 1);
+    reg_period_ns = run_reg_period_ns;
+  endtask
+
+  // a disable early in pass 0, then an enable for one step, starts pass 1 of the microphone utterance. Its frames
+  // 32 to 47 need the output slots of frames 0 to 15, so the forward direction steps up to frame 15 while the
+  // encoder is disabled and the pass ends. Frames 16 to 47 then hold their reverse half alone until the enable,
+  // or are dropped by a restart.
   task automatic slot_wait(input bit restart);
+    longint disabled;
     longint enabled_at;
     int frames;
+    int sent_at_disable;
     int sent_before;
     int limit;
     string note;
@@ -1366,35 +1507,62 @@ module blstm_enc_tb;
     reg_write(CTRL_ADDRESS, ENABLE);
     after_core_edges(STEP_CYCLES);
     reg_write(CTRL_ADDRESS, '0);
+    disabled = core_cycle;
+    sent_at_disable = expect_head[1];
+    if (sent_at_disable >= 16) begin
+      fail($sformatf("%0d mic frames were sent before the disable during pass 1", sent_at_disable));
+    end
     after_core_edges(14 * STEP_CYCLES);
-    sent_before = expect_head[1];
-    if (sent_before >= 16) fail($sformatf("%0d mic frames were sent before pass 1 could wait for a slot", sent_before));
-    reg_expect(STATUS_ADDRESS, BUSY, "STATUS while mic pass 1 waits for an output slot");
+    reg_expect(STATUS_ADDRESS, BUSY, "STATUS while mic pass 1 runs with the encoder disabled");
 
-    // pass 1 has started and cannot end before frame 15 is stepped, so the restart waits for the enable
     if (restart) begin
       reg_write(CTRL_ADDRESS, RESTART_MIC);
       after_core_edges(2 * STEP_CYCLES);
-      reg_expect(CTRL_ADDRESS, RESTART_MIC, "CTRL with a restart requested while mic pass 1 waits for an output slot");
+      reg_expect(CTRL_ADDRESS, RESTART_MIC, "CTRL with a restart requested while mic pass 1 runs disabled");
     end
 
+    // frames up to 15 take a forward step each, and the pass's last 24 steps, from frame 47 down, wait for the
+    // output slot that frame 15 frees. The pass alone ends 36 steps after its start, one step after the enable.
+    limit = (40 - sent_at_disable) * STEP_CYCLES;
+    if (limit < PASS_CYCLES + STEP_CYCLES) limit = PASS_CYCLES + STEP_CYCLES;
+    if (restart) limit += RESTART_CYCLES;
+    wait_drained(disabled, limit, "the disable during mic pass 1");
+    $display("mic pass 1 ended %0d cycles after the disable%s (limit %0d), %0d frames sent", core_cycle - disabled,
+             note, limit, expect_head[1]);
+    if (expect_head[1] != 16) begin
+      fail($sformatf("%0d mic frames were sent when STATUS.BUSY fell after the disable during pass 1, expected 16",
+                     expect_head[1]));
+    end
+
+    // the restart drops frames 16 to 47, and the enable after it sends none of them
+    if (restart) begin
+      reg_expect(CTRL_ADDRESS, '0, "CTRL after a restart requested while mic pass 1 runs disabled");
+      wait_restart();
+      forget_stream(1);
+      expect_head[1] = frames;
+      reg_write(CTRL_ADDRESS, ENABLE);
+      after_core_edges(2 * STEP_CYCLES);
+      if (m_axis_tvalid) fail("an output frame left after the enable that follows a restart of the mic utterance");
+      check_latency = 1'b1;
+      return;
+    end
+
+    gap_sweep();
+
     // one step per frame still to send, and one for the bias load and the output
+    sent_before = expect_head[1];
     reg_write(CTRL_ADDRESS, ENABLE);
     enabled_at = core_cycle;
     limit = (frames - sent_before + 1) * STEP_CYCLES;
     while (expect_head[1] < frames) begin
       if (core_cycle > enabled_at + limit) begin
-        fail($sformatf("%0d of %0d mic frames received %0d cycles after the enable that resumes pass 1%s",
-                       expect_head[1], frames, limit, note));
+        fail($sformatf("%0d of %0d mic frames received %0d cycles after the enable that resumes the utterance",
+                       expect_head[1], frames, limit));
       end
       after_core_edges(1);
     end
-    $display("mic pass 1 resumed%s: %0d frames in %0d cycles after the enable (limit %0d)", note,
-             frames - sent_before, core_cycle - enabled_at, limit);
-    if (restart) begin
-      wait_restart();
-      forget_stream(1);
-    end
+    $display("mic utterance resumed: %0d frames in %0d cycles after the enable (limit %0d)", frames - sent_before,
+             core_cycle - enabled_at, limit);
     check_latency = 1'b1;
   endtask
 
@@ -1543,6 +1711,8 @@ module blstm_enc_tb;
     bit core;
     bit register;
     string label;
+    real reset_at;
+    real access_at;
 
     core = kind != 1;
     register = kind != 0;
@@ -1556,18 +1726,27 @@ module blstm_enc_tb;
     cut_at_edge = 1'b0;
     held = 1'b0;
 
+    // a negative time moves the access after the reset instead
+    reset_at = reg_period_ns * 0.9 + offset;
+    access_at = 0.0;
+    if (reset_at < 0.0) begin
+      access_at = -reset_at;
+      reset_at = 0.0;
+    end
+
     after_reg_edges(1);
     fork
       begin
+        #(access_at);
         reg_access(write, target, new_value, data, acked, 1'b0);
         cut = acked && reg_ack_cut;
         cut_at_edge = acked && reg_ack_cut_at_edge;
-        held = acked && reg_ack_held;
+        held = acked && reg_ack_held && !reg_ack_cut_at_edge;
         if (acked && reg_ack_kept) kept_count++;
         access_done = 1'b1;
       end
       begin
-        #(reg_period_ns * 0.9 + offset);
+        #(reset_at);
         assert_resets(core, register);
         wait (access_done);
         if (core) begin
@@ -1629,7 +1808,8 @@ module blstm_enc_tb;
     read_ns = $realtime - start;
     $display("undisturbed write %0.1f ns, read %0.1f ns", write_ns, read_ns);
 
-    // the reset falls from just after reg_req rises to a cycle after reg_ack, in steps just under one clk_core cycle
+    // the reset falls from three clk_reg cycles before reg_req rises to a cycle after reg_ack, in steps just under
+    // one clk_core cycle
     step = core_period_ns * 0.93;
     iteration = 0;
     for (int kind = 0; kind < 3; kind++) begin
@@ -1637,7 +1817,7 @@ module blstm_enc_tb;
         real span;
         real offset;
         span = (write ? write_ns : read_ns) + reg_period_ns;
-        offset = 0.29 - reg_period_ns * 0.85;
+        offset = 0.29 - reg_period_ns * (0.85 + CORE_DOWN_EDGES + 1);
         while (offset <= span) begin
           sweep_once(kind, write[0], offset, iteration);
           iteration++;
@@ -1653,6 +1833,135 @@ module blstm_enc_tb;
     $display("held accesses: worst reg_ack %0d clk_reg cycles after the core reset ended (limit %0d)", reg_held_worst,
              core_hold_edges() + ACK_CYCLES);
   endtask
+
+`ifdef RESET_RACE
+  // Reset races. A reset tree clears its registers at different times, so the first edge in reset can load
+  // some registers from their state before the reset. Each case forces such a capture: the registers that the
+  // edge can load with their old value keep it. This run reaches inside the design and runs on the RTL alone.
+  localparam real RACE_LEAD_NS = 0.3;
+  localparam real FORCE_GAP_NS = 0.01;
+
+  // a CTRL read waits for the core's acknowledge when rst_core_n falls just before a clk_reg edge
+  task automatic port_race();
+    logic [31:0] data;
+    bit acked;
+    fork
+      begin
+        reg_access(1'b0, CTRL_ADDRESS, '0, data, acked, 1'b0);
+        if (!acked) fail("the CTRL read that the core reset met was not acknowledged");
+        if (data != '0) fail($sformatf("the CTRL read that the core reset cut returned %h", data));
+      end
+      begin
+        wait (dut.u_reg_if.port_state == 2'd2);
+        #(reg_period_ns - RACE_LEAD_NS);
+        fork
+          assert_resets(1'b1, 1'b0);
+        join_none
+        @(posedge clk_reg);
+        #(FORCE_GAP_NS);
+        force dut.u_reg_if.request_level = 1'b1;
+        force dut.u_reg_if.reg_ack = 1'b0;
+        #(reg_period_ns - 5.0 * FORCE_GAP_NS);
+        release dut.u_reg_if.request_level;
+        release dut.u_reg_if.reg_ack;
+      end
+    join
+    wait (rst_core_n);
+    reg_expect(STATUS_ADDRESS, '0, "STATUS after the core reset that met a CTRL read");
+    reg_expect(CTRL_ADDRESS, '0, "CTRL after the core reset that met a CTRL read");
+  endtask
+
+  // state saves of both streams through port 0 of the parameter memory, with rst_core_n falling just before
+  // the edge that takes a save's pins
+  task automatic save_race();
+    bit stop;
+    stop = 1'b0;
+    reg_write(CTRL_ADDRESS, ENABLE);
+    fork
+      begin
+        for (int i = 0; i < frame_total && !stop; i++) send_frame(i);
+      end
+      begin
+        wait (dut.u_param_ctrl.save_write === 1'b1);
+        #(core_period_ns - RACE_LEAD_NS);
+        stop = 1'b1;
+        fork
+          assert_resets(1'b1, 1'b0);
+        join_none
+        #(FORCE_GAP_NS);
+        force dut.u_param_ctrl.save_write = 1'b1;
+        #(RACE_LEAD_NS - 5.0 * FORCE_GAP_NS);
+        release dut.u_param_ctrl.save_write;
+      end
+    join
+    wait (rst_core_n);
+    after_core_edges(RESTART_CYCLES);
+  endtask
+
+  // a weight write to forward bank 1, with rst_core_n falling just before the edge that takes its pins
+  task automatic bank_race(output logic [12:0] target, output logic [31:0] value);
+    logic [31:0] data;
+    bit acked;
+    target = 13'h02a5;
+    value = ~weight_image[13'h0200];
+    fork
+      reg_access(1'b1, target, value, data, acked, 1'b0);
+      begin
+        wait (dut.u_reg_if.bank_req_fwd === 1'b1);
+        #(core_period_ns - RACE_LEAD_NS);
+        fork
+          assert_resets(1'b1, 1'b0);
+        join_none
+        @(posedge clk_core);
+        #(FORCE_GAP_NS);
+        force dut.u_fwd.g_pins[1].csb0 = 1'b0;
+        force dut.u_fwd.g_pins[1].web0 = 1'b0;
+        #(core_period_ns - 5.0 * FORCE_GAP_NS);
+        release dut.u_fwd.g_pins[1].csb0;
+        release dut.u_fwd.g_pins[1].web0;
+      end
+    join
+    wait (rst_core_n);
+    after_core_edges(RESTART_CYCLES);
+  endtask
+
+  // weights and biases after the races: only the written word may have changed
+  task automatic race_check(input logic [12:0] target, input logic [31:0] value);
+    logic [31:0] data;
+    reg_period_ns = load_period_ns;
+    for (int w = 0; w < 128; w++) begin
+      reg_read(PARAM_BASE + 13'(w), data);
+      if (data != param_image[w]) begin
+        fail($sformatf("bias word %0d reads %h after the core resets, expected %h", w, data, param_image[w]));
+      end
+    end
+    for (int w = 13'h0200; w < 13'h0400; w++) begin
+      reg_read(13'(w), data);
+      if (data != weight_image[w] && !(13'(w) == target && data == value)) begin
+        fail($sformatf("weight word %h reads %h after the core resets, expected %h", w, data, weight_image[w]));
+      end
+    end
+    reg_period_ns = run_reg_period_ns;
+  endtask
+
+  // +race=port, save or bank runs one case alone
+  task automatic reset_race_run();
+    logic [12:0] target;
+    logic [31:0] value;
+    string only;
+    only = "all";
+    void'($value$plusargs("race=%s", only));
+    target = '0;
+    value = weight_image[0];
+    if (only == "all" || only == "port") port_race();
+    if (only == "all" || only == "save") begin
+      save_race();
+      reg_expect(STATUS_ADDRESS, '0, "STATUS after the core reset that met a state save");
+    end
+    if (only == "all" || only == "bank") bank_race(target, value);
+    race_check(target, value);
+  endtask
+`endif
 
   // test selection
   task automatic configure();
@@ -1674,7 +1983,10 @@ module blstm_enc_tb;
       "stall": case_name = "stall";
       "bias": case_name = "bias";
       "workload": case_name = "workload";
-      "eco_base": case_name = "eco";
+      "eco_base": begin
+        case_name = "eco";
+        pause_after_short = 1'b1;
+      end
       "reset_core": begin
         case_name = "reset";
         traffic_reset_kind = "core";
@@ -1686,12 +1998,15 @@ module blstm_enc_tb;
       "reset_sweep": case_name = "";
       "regs": case_name = "boundary";
       "midpass": case_name = "interleave";
+`ifdef RESET_RACE
+      "reset_race": case_name = "interleave";
+`endif
       default: known_test = 1'b0;
     endcase
     if (!known_test) fail($sformatf("unknown test '%s'", test_name));
     void'($value$plusargs("load_period_ns=%f", load_period_ns));
     if (test_name == "reset_core" || test_name == "reset_both" || test_name == "reset_sweep" || test_name == "regs" ||
-        test_name == "midpass") begin
+        test_name == "midpass" || test_name == "reset_race") begin
       run_reg_period_ns = 40.0;
     end else begin
       run_reg_period_ns = load_period_ns;
@@ -1740,6 +2055,10 @@ module blstm_enc_tb;
       end else if (test_name == "midpass") begin
         midpass_run();
         finish_traffic('0);
+`ifdef RESET_RACE
+      end else if (test_name == "reset_race") begin
+        reset_race_run();
+`endif
       end else begin
         reg_write(CTRL_ADDRESS, ENABLE);
         run_frames();
