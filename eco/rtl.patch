@@ -90,9 +90,9 @@
    input  logic        beat_valid,
    input  logic        beat_stream,
    input  logic [2:0]  beat_index,
-@@ -108,6 +109,14 @@
-   logic        purge_removed;
+@@ -109,6 +110,14 @@
    logic        restart_quiet;
+   logic        restart_busy;
  
 +  // end of utterance
 +  logic        last_sampled;
@@ -105,7 +105,7 @@
    // arrival order of queued forward frames, one stream bit per frame
    logic        order [128];
    logic [7:0]  order_head;
-@@ -217,7 +226,10 @@
+@@ -220,7 +229,10 @@
  
    assign restart_active = restart_pending;
  
@@ -117,7 +117,7 @@
  
    // a swap starts only from a quiet forward direction, registered and cleared as a step starts
    always_ff @(posedge clk or negedge rst_n) begin
-@@ -445,6 +457,9 @@
+@@ -452,6 +464,9 @@
        from_queue = 1'b1;
      end else if (lookahead_done) begin
        pass_candidate_valid = !restart_pending[lookahead_stream];
@@ -127,7 +127,7 @@
      end
    end
  
-@@ -465,6 +480,26 @@
+@@ -472,6 +487,26 @@
      end
    end
  
@@ -154,7 +154,7 @@
    assign rev_new_go = !rev_active && run && pass_candidate_valid && first_slot_ok[pass_candidate] && rev_step_idle && !rev_step_start;
    assign rev_next_go = rev_active && rev_step_idle && !rev_step_start && run_slot_ok;
    assign rev_stream = rev_active ? rev_run_stream : pass_candidate;
-@@ -606,7 +641,10 @@
+@@ -614,7 +649,10 @@
                           && input_idle
                           && !fwd_done[restart_stream]
                           && !pass_done[restart_stream]
@@ -166,7 +166,7 @@
                           && out_idle;
  
    assign remove = fwd_commit || ((restart_state == RESTART_PURGE) && head_ready[restart_stream] && !purge_removed);
-@@ -626,8 +664,9 @@
+@@ -634,8 +672,9 @@
        zero_go <= 1'b0;
        stream_clear <= 2'b00;
        purge_removed <= remove && !fwd_commit;
@@ -178,6 +178,17 @@
        case (restart_state)
          RESTART_IDLE: begin
            if (restart_pending != 2'b00) begin
+@@ -673,7 +712,9 @@
+   // status
+   // the step end pulses count until the ring's counts, and with them send_ready, have taken them
+   assign rev_idle = rev_quiet && (pass_count == 3'd0);
+-  assign restart_busy = (restart_pending != 2'b00);
++  // while disabled the restart of an ended utterance, and any behind it, waits for its forward steps and the next enable
++  assign restart_busy = (restart_pending != 2'b00)
++                        && !(!enable && (restart_state == RESTART_WAIT) && ending[restart_stream] && fwd_queued[restart_stream]);
+ 
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
 --- a/rtl/blstm_enc.sv
 +++ b/rtl/blstm_enc.sv
 @@ -8,9 +8,7 @@
@@ -190,7 +201,7 @@
  
    output logic [63:0] m_axis_tdata,
    output logic        m_axis_tvalid,
-@@ -286,6 +284,9 @@
+@@ -298,6 +296,9 @@
      .rst_n       (core_rst_n),
      .stream_clk  (stream_clk),
      .clear       (stream_clear),
@@ -200,7 +211,7 @@
      .pass_stream (rev_pass_stream),
      .step_go     (rev_step_go),
      .pass_go     (rev_pass_go),
-@@ -447,6 +448,7 @@
+@@ -459,6 +460,7 @@
      .restart_active    (restart_active),
      .busy              (busy),
      .stream_awake      (stream_awake),

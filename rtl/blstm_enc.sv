@@ -61,6 +61,17 @@ module blstm_enc (
   assign core_rst_n = scan_mode ? rst_core_n : core_reset_released;
   assign reg_rst_n = scan_mode ? rst_reg_n : reg_reset_released;
 
+  // Write port control of the weight banks and the parameter memory is cleared one core edge after the rest,
+  // so that the first edge in reset loads their pin registers from a state that the reset has not yet touched.
+  logic core_reset_late;
+  logic memory_rst_n;
+
+  always_ff @(posedge clk_core) begin
+    core_reset_late <= core_rst_n;
+  end
+
+  assign memory_rst_n = scan_mode ? rst_core_n : core_reset_late;
+
   // chains are stitched after synthesis
   assign scan_out = '0;
 
@@ -110,6 +121,7 @@ module blstm_enc (
     .reg_rst_n       (reg_rst_n),
     .clk_core        (clk_core),
     .core_rst_n      (core_rst_n),
+    .memory_rst_n    (memory_rst_n),
     .reg_req         (reg_req),
     .reg_we          (reg_we),
     .reg_addr        (reg_addr),
@@ -527,6 +539,7 @@ module blstm_enc (
   param_ctrl u_param_ctrl (
     .clk              (clk_core),
     .rst_n            (core_rst_n),
+    .memory_rst_n     (memory_rst_n),
     .fwd_pass_start   (fwd_pass_start),
     .fwd_pass_index   (fwd_pass_index),
     .rev_pass_start   (rev_pass_start),

@@ -107,6 +107,7 @@ module chunk_seq (
   logic        restart_stream;
   logic        purge_removed;
   logic        restart_quiet;
+  logic        restart_busy;
 
   // arrival order of queued forward frames, one stream bit per frame
   logic        order [128];
@@ -132,6 +133,8 @@ module chunk_seq (
   logic [1:0]  fwd_ready;
   logic [1:0]  fwd_needed;
   logic [6:0]  fwd_behind [2];
+  logic [1:0]  fwd_for_pass;
+  logic [1:0]  fwd_allowed;
   logic        fwd_choice_valid;
   logic        fwd_choice;
   logic        fwd_commit;
@@ -289,11 +292,15 @@ module chunk_seq (
   end
 
   // forward choice, the older queue head whose output slot is free
-  // with a restart pending, only frames that an issued reverse pass sends are still stepped
+  // With a restart pending, only frames that an issued reverse pass sends are still stepped. While disabled,
+  // only frames more than 32 below the end of the running pass's chunk are, since the pass writes into their
+  // output slots and would otherwise wait for the next enable.
   for (genvar s = 0; s < 2; s++) begin : g_ready
     assign fwd_behind[s] = rev_covered[s] - fwd_frame[s];
     assign fwd_needed[s] = (fwd_behind[s] != 7'd0) && (fwd_behind[s] < 7'd64);
-    assign fwd_ready[s] = head_ready[s] && fwd_slot_free[s] && (!restart_pending[s] || fwd_needed[s]);
+    assign fwd_for_pass[s] = (fwd_behind[s] > 7'd32) && (fwd_behind[s] < 7'd64);
+    assign fwd_allowed[s] = run ? (!restart_pending[s] || fwd_needed[s]) : (!enable && fwd_for_pass[s]);
+    assign fwd_ready[s] = head_ready[s] && fwd_slot_free[s] && fwd_allowed[s];
   end
 
   always_comb begin
@@ -308,7 +315,7 @@ module chunk_seq (
   end
 
   assign fwd_need_swap = !(held_valid && (held_stream == fwd_choice));
-  assign fwd_commit = (fwd_state == FWD_IDLE) && run && fwd_choice_valid && (!fwd_need_swap || (fwd_settled && swap_allowed));
+  assign fwd_commit = (fwd_state == FWD_IDLE) && fwd_choice_valid && (!fwd_need_swap || (fwd_settled && swap_allowed));
   assign swap_allowed = (restart_state == RESTART_IDLE) || (restart_state == RESTART_WAIT);
 
   // forward step start, with word 0 in the ring address register
@@ -592,7 +599,8 @@ module chunk_seq (
   end
 
   // restart of one stream at a time
-  // while disabled the forward direction stops, so the restart waits only for frames with both halves written
+  // while disabled only a running pass's own forward steps go on, so the restart waits only for frames with both
+  // halves written
   assign restart_quiet = !((fwd_state != FWD_IDLE) && (fwd_stream == restart_stream))
                          && (fwd_state != FWD_SWAP)
                          && !fwd_commit
@@ -663,7 +671,9 @@ module chunk_seq (
   end
 
   // status
+  // the step end pulses count until the ring's counts, and with them send_ready, have taken them
   assign rev_idle = rev_quiet && (pass_count == 3'd0);
+  assign restart_busy = (restart_pending != 2'b00);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -679,7 +689,9 @@ module chunk_seq (
               || !rev_step_idle
               || (rev_info_count != 2'd0)
               || rev_job_busy
-              || (restart_pending != 2'b00)
+              || restart_busy
+              || (fwd_done != 2'b00)
+              || (pass_done != 2'b00)
               || (send_ready != 2'b00)
               || !out_idle
               || param_busy;

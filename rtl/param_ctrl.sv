@@ -1,6 +1,7 @@
 module param_ctrl (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        memory_rst_n,
 
   input  logic        fwd_pass_start,
   input  logic [1:0]  fwd_pass_index,
@@ -208,8 +209,8 @@ module param_ctrl (
 
   // state swap
   // every lane word is read out before the load that replaces it, since the loads never overtake the saves
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge memory_rst_n) begin
+    if (!memory_rst_n) begin
       load_active <= 1'b0;
       load_stream <= 1'b0;
       load_count <= '0;
@@ -268,8 +269,8 @@ module param_ctrl (
   end
 
   // state words cleared at a restart
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge memory_rst_n) begin
+    if (!memory_rst_n) begin
       zero_active <= 1'b0;
       zero_base <= '0;
       zero_count <= '0;

@@ -3,6 +3,7 @@ module reg_if (
   input  logic        reg_rst_n,
   input  logic        clk_core,
   input  logic        core_rst_n,
+  input  logic        memory_rst_n,
 
   input  logic        reg_req,
   input  logic        reg_we,
@@ -46,11 +47,12 @@ module reg_if (
     PORT_CLOSE
   } port_state_t;
 
+  // a core reset clears CORE_DONE to CORE_IDLE through no other state
   typedef enum logic [1:0] {
-    CORE_IDLE,
-    CORE_DECODE,
-    CORE_READ,
-    CORE_DONE
+    CORE_IDLE = 2'b00,
+    CORE_DECODE = 2'b01,
+    CORE_READ = 2'b11,
+    CORE_DONE = 2'b10
   } core_state_t;
 
   // register port side
@@ -97,10 +99,11 @@ module reg_if (
     .q     (ready_seen)
   );
 
-  // the core reset clears this synchronizer at once, so no access starts while the core is in reset
+  // The core reset reaches the port only as core_up falling through this synchronizer, so that every register
+  // of the port state machine sees it at one clk_reg edge.
   sync_bit u_sync_core_up (
     .clk   (clk_reg),
-    .rst_n (reg_rst_n && core_rst_n),
+    .rst_n (reg_rst_n),
     .d     (core_up),
     .q     (core_up_seen)
   );
@@ -184,7 +187,6 @@ module reg_if (
       armed <= 1'b0;
       ack_level <= 1'b0;
       core_state <= CORE_IDLE;
-      response <= '0;
     end else begin
       core_up <= core_up || (restart_active == 2'b00);
       core_ready <= armed && (core_state == CORE_IDLE);
@@ -198,13 +200,6 @@ module reg_if (
           end
         end
         CORE_DECODE: begin
-          response <= '0;
-          if (!access_we && (access_addr == ADDR_CTRL)) begin
-            response <= {29'd0, restart_pending[1], restart_pending[0], enable};
-          end
-          if (!access_we && (access_addr == ADDR_STATUS)) begin
-            response <= {29'd0, user_error, access_error, busy};
-          end
           if (!access_we && !busy && (access_weight || access_param)) begin
             core_state <= CORE_READ;
           end else begin
@@ -214,17 +209,14 @@ module reg_if (
         end
         CORE_READ: begin
           if (access_param && param_rvalid) begin
-            response <= param_rdata;
             ack_level <= 1'b1;
             core_state <= CORE_DONE;
           end
           if (access_weight && !access_reverse && bank_rvalid_fwd) begin
-            response <= bank_rdata_fwd;
             ack_level <= 1'b1;
             core_state <= CORE_DONE;
           end
           if (access_weight && access_reverse && bank_rvalid_rev) begin
-            response <= bank_rdata_rev;
             ack_level <= 1'b1;
             core_state <= CORE_DONE;
           end
@@ -237,6 +229,29 @@ module reg_if (
           end
         end
       endcase
+    end
+  end
+
+  // The response has no reset, so that a core reset cannot change it while the port takes it in the two
+  // clk_reg edges before the port sees the core go down.
+  always_ff @(posedge clk_core) begin
+    if (core_state == CORE_DECODE) begin
+      response <= '0;
+      if (!access_we && (access_addr == ADDR_CTRL)) begin
+        response <= {29'd0, restart_pending[1], restart_pending[0], enable};
+      end
+      if (!access_we && (access_addr == ADDR_STATUS)) begin
+        response <= {29'd0, user_error, access_error, busy};
+      end
+    end
+    if ((core_state == CORE_READ) && access_param && param_rvalid) begin
+      response <= param_rdata;
+    end
+    if ((core_state == CORE_READ) && access_weight && !access_reverse && bank_rvalid_fwd) begin
+      response <= bank_rdata_fwd;
+    end
+    if ((core_state == CORE_READ) && access_weight && access_reverse && bank_rvalid_rev) begin
+      response <= bank_rdata_rev;
     end
   end
 
@@ -254,8 +269,8 @@ module reg_if (
   assign access_reverse = access_addr[11];
 
   // memory requests
-  always_ff @(posedge clk_core or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge clk_core or negedge memory_rst_n) begin
+    if (!memory_rst_n) begin
       bank_req_fwd <= 1'b0;
       bank_req_rev <= 1'b0;
       param_req <= 1'b0;

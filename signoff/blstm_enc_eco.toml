@@ -76,12 +76,6 @@ modes = ["func"]
 reason = "both resets are asserted asynchronously and released through a two-flop synchronizer in each domain that they clear"
 
 [[crossing]]
-scheme = "reset"
-from = ["u_core_reset_sync.q"]
-modes = ["func"]
-reason = "the core reset clears the register port's view of the core at once, through that view's own two-flop synchronizer, so no access starts while the core is in reset"
-
-[[crossing]]
 scheme = "other"
 from = ["rst_core_n", "rst_reg_n"]
 modes = ["shift"]
@@ -90,7 +84,7 @@ reason = "in shift mode scan_mode takes the resets from the pins past the synchr
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_reg_if.request_level", "u_reg_if.ack_level", "u_reg_if.core_up"]
-reason = "the four-phase request and acknowledge levels of the register port, and the core's out-of-reset flag, each pass a two-flop synchronizer"
+reason = "the four-phase request and acknowledge levels of the register port, and the core's out-of-reset flag, through which alone the port learns of a core reset, each pass a two-flop synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
