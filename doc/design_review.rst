@@ -104,8 +104,8 @@ Second review
    * - S6
      - An asynchronous core reset clears the registers at the SRAM address and enable pins between clock edges, which can open two rows and overwrite stored weights.
      - serious
-     - Macro pin registers have no reset and are fed by reset-cleared control, so a reset deselects the macros at the next clock edge.
-     - bench run ``reset_core`` (weights checked after the reset); structure of the pin registers in the RTL
+     - Macro pin registers have no reset and are fed by reset-cleared control. The control of the write ports is cleared one ``clk_core`` edge after the rest of the core, so the first edge in reset takes the write in flight whole or a deselect, never a mix, and the next edge deselects them.
+     - bench run ``reset_core`` (weights checked after the reset); the bench's ``reset_race`` run, which forces the captures that a skewed reset tree allows, on the RTL of both revisions; structure of the pin registers in the RTL
 
 Review of the specification
 ---------------------------

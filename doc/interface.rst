@@ -156,10 +156,10 @@ Frames of each stream are numbered from 0 in arrival order. Numbering restarts
 at 0 after a core reset and after a restart of that stream.
 
 ``s_axis_tready`` is registered. Within a frame it stays high once the frame's
-first beat has been accepted. At a frame boundary it is high only when
-``CTRL.ENABLE`` is set, the pass i biases are loaded, no restart is pending,
-and in both streams' input rings the slot of the stream's next frame number
-(modulo 64) is free. A frame whose first beat
+first beat has been accepted. At a frame boundary it is high exactly when, in
+the cycle before, ``CTRL.ENABLE`` was set, the pass i biases were loaded, no
+restart was pending, and in both streams' input rings the slot of the
+stream's next frame number (modulo 64) was free. A frame whose first beat
 has been accepted is always completed, even if ``CTRL.ENABLE`` is cleared
 meanwhile. ``s_axis_tready`` is low during a core reset and until the biases
 are loaded after the next enable.
@@ -184,13 +184,21 @@ once ``m_axis_tvalid`` is high, data, user and last stay until the beat is
 taken. While ``m_axis_tvalid`` is low, ``m_axis_tdata``, ``m_axis_tuser`` and
 ``m_axis_tlast`` keep the values of the beat last taken. A core reset clears
 ``m_axis_tuser`` and ``m_axis_tlast`` from its assertion and leaves
-``m_axis_tdata`` as it was, which is undefined until the first beat after
-power-up.
+``m_axis_tdata`` as it was, which can be the data of a beat that was not
+taken, and which is undefined until the first beat after power-up.
 
 The frames of one stream leave in frame order, frames ``24n`` to ``24n+23``
 once reverse pass ``n`` of that stream has ended. The order between the two
 streams is free. Input frames that no completed reverse pass covers (the last
 12 of an utterance in the base revision) are never sent.
+
+With ``m_axis_tready`` held high, the first frame of a pass leaves within
+36 x 261 + 32 cycles of the edge that takes the final beat of its last
+look-ahead frame when the reverse lanes are idle at that edge, and within
+36 x 261 + 16 cycles of the first frame of the pass before it when the pass
+waited for that one. The 32 cycles cover the reverse start of 6 cycles, the
+write and read of the frame in the output buffer, and one frame of the other
+stream ahead of it on the output.
 
 Register port
 -------------
@@ -221,7 +229,17 @@ the previous one ends as well.
 
 These are the times of the RTL and its netlists. In silicon a synchronizer
 that samples its input as it changes can take one edge more, so a host
-relies on the 16-cycle bound.
+relies on the 16-cycle bound. A write acts in the core at one ``clk_core``
+edge between the start of its access and its ``reg_ack``.
+
+The rules of this chapter that count ``clk_reg`` cycles or time (the access
+times, the 16-cycle bound, the edges of the first access after a reset and
+the 160 ns reset length) hold at the specified periods, ``clk_core`` 9.62 ns
+and ``clk_reg`` 40 ns. The handshake itself works at any ratio of the two
+clocks, and accesses then take a different number of ``clk_reg`` cycles.
+
+``clk_reg`` may stop, low, while no access is open; the encoder runs on, and a
+reset needs both clocks running.
 
 Register map
 ~~~~~~~~~~~~
@@ -288,11 +306,17 @@ host never needs to write them.
 
 ``CTRL.ENABLE`` starts and stops the encoder. ``RESTART_PEN`` and
 ``RESTART_MIC`` request a restart of that stream when written with 1, read 1
-until it is done, and ignore a write of 0.
+until it is done, and ignore a write of 0. A write of 1 while the restart is
+pending joins it.
 
 ``STATUS.BUSY`` is 1 while a forward step, a reverse pass, a state swap, a
 bias load or a restart is in progress, while a frame with both halves written
-waits to be sent, or while ``CTRL.ENABLE`` is set.
+waits to be sent, or while ``CTRL.ENABLE`` is set. A step's end and the
+frames that it completes are counted without a gap, so once ``BUSY`` reads 0
+with the encoder disabled, no frame is sent before the next enable. Work that
+waits for the next enable (frames that lack their forward half, reverse passes
+that have not started, and in the ECO revision the restart at the end of an
+utterance) does not hold ``BUSY``.
 ``ACCESS_ERR`` and ``TUSER_ERR`` are sticky and are cleared by writing 1.
 
 Memory accesses
@@ -322,12 +346,15 @@ step, and since memory writes are refused while busy its biases cannot have
 changed. Frames are then
 taken, stepped and sent as described in the specification's section Chunk
 sequencing. Clearing ``CTRL.ENABLE`` lowers ``s_axis_tready`` at the next
-frame boundary. No new reverse pass then starts, and at most one more forward
-step, which the sequencer chose while the previous step ran, starts. A running
-step, state swap or pass completes, and completed frames are still sent.
-``STATUS.BUSY`` falls when all of that is over. Frames left in the rings stay
-there and are processed after the next enable, which reloads the pass i
-biases.
+frame boundary. No new reverse pass then starts. A running step, state swap
+or pass completes. While reverse pass ``n`` of a stream runs, the forward
+direction still steps that stream's frames up to frame ``24n-9``, whose output
+slots the pass writes into, so that the pass can end. Apart from those, at
+most one more forward step starts, which the sequencer chose while the
+previous step ran. Frames with both halves written are sent.
+``STATUS.BUSY`` falls when all of that is over. Frames that have only their
+reverse half, and frames left in the rings, wait for the next enable, which
+reloads the pass i biases, and do not hold ``STATUS.BUSY``.
 
 Restart
 ~~~~~~~
@@ -339,10 +366,14 @@ received is completed first. The sequencer starts no new reverse pass of
 ``s`` and drops the passes of ``s`` that are ready but not started. A running
 pass of ``s`` finishes, and while the encoder is enabled the forward steps of
 every frame of ``s`` up to the last frame of that pass's chunk still run, so
-that all of its frames are sent. While the encoder
-is disabled no forward step starts, and only frames with both halves written
-are sent. Every other frame of ``s`` in its ring and output buffer, including
-a frame completed after the request, is then discarded. It writes zero to the forward state words of
+that all of its frames are sent. While the encoder is disabled only the
+forward steps that a running pass needs start (see Enable), so the restart
+completes without an enable once that pass has ended and the frames with both
+halves written have been sent. Frames of a pass that ended while the encoder
+was disabled and that lack their forward half are stepped and sent if the
+encoder is enabled, with its biases loaded, when the restart takes effect.
+Every other frame of ``s`` in its ring and output buffer, including a frame
+completed after the request, is then discarded. It writes zero to the forward state words of
 ``s``, drops the lanes' copy if the forward lanes hold ``s``, and starts the
 frame numbering of ``s`` at 0. The other stream carries on, whether the
 encoder is enabled or not. The host requests a restart after it has received
@@ -378,7 +409,7 @@ Simultaneous requests
    * - ``CTRL.ENABLE`` cleared in mid-frame
      - the frame is completed, then ``s_axis_tready`` falls
    * - ``CTRL`` written with ``ENABLE`` and a restart bit together
-     - both take effect; input waits for the restart
+     - both take effect; input waits for the restart. Frames of a pass that ended while the encoder was disabled and that lack their forward half are stepped and sent or discarded, by a few cycles of timing
 
 Resets
 ------
@@ -391,17 +422,27 @@ asserted alone or together, at any time.
 ``rst_core_n`` alone clears all core state: ``CTRL.ENABLE`` is 0, the rings
 and output buffers are empty, frame numbering starts at 0, ``STATUS`` errors
 are clear, and after release a restart of both streams runs and clears the
-forward state. ``s_axis_tready`` and ``m_axis_tvalid`` are low from the assertion. The
-memory macros are deselected at the first ``clk_core`` edge in reset, and
-their address, data and enable pins change only at clock edges, so stored
-weights and biases survive. A register access that is open when ``rst_core_n``
-falls, and whose ``reg_ack`` has not yet risen, ends with ``reg_ack`` and read
-data zero, and a write in it has been performed exactly once or not at all.
-An access whose ``reg_ack`` is already high is not changed. The register port side marks the core as
-in reset from the moment ``rst_core_n`` falls (asynchronously) until it has
-seen, through a synchronizer, the core leave reset and finish that restart.
-In that time no access is started: the request waits. The first access after
-a core reset therefore sees ``CTRL`` at 0 and ``STATUS.BUSY`` at 0.
+forward state. ``s_axis_tready`` and ``m_axis_tvalid`` are low from the
+assertion. The memory macros' address, data and enable pins change only at
+clock edges. A write that the weight banks or the parameter memory take at
+the first ``clk_core`` edge in reset is the write in flight, whole, with its
+own address and data. From the second edge every macro is deselected. Stored
+weights and biases therefore survive.
+
+The register port learns that the core is in reset through a two-flop
+synchronizer in the ``clk_reg`` domain, and acts on it from the third
+``clk_reg`` edge after ``rst_core_n`` falls. A register access that is open
+when ``rst_core_n`` falls, and whose ``reg_ack`` has not yet risen, ends with
+``reg_ack`` and read data zero, unless the first or second ``clk_reg`` edge
+after the fall raises its ``reg_ack``, in which case it can also end as it
+would without the reset. A write in it has been performed exactly once or not
+at all. An access whose ``reg_ack`` is already high is not changed. An access
+that starts at the first or second edge after the fall ends with ``reg_ack``
+and read data zero at the third, and is not performed. From then until the
+port has seen, through a synchronizer, the core leave reset and finish its
+restart, no access is started: the request waits. The first access after a
+core reset therefore sees ``CTRL`` at 0 and ``STATUS.BUSY`` at 0. A fall of
+``rst_core_n`` at a ``clk_reg`` edge can move these edges by one.
 
 ``rst_reg_n`` alone clears the register port's handshake: ``reg_ack`` and
 ``reg_rdata`` are low and no access is open. The encoder and ``CTRL`` are not

@@ -159,8 +159,12 @@ Forward state
 The forward lanes hold the state (``c`` in each lane, ``h`` in the operand
 registers) of one stream at a time. A forward step of the other stream is
 preceded by a state swap: the held state is written to its words of the
-parameter memory and the new stream's state is read back. A swap takes at
-most 64 cycles. After a restart of the held stream, the lanes hold no stream,
+parameter memory and the new stream's state is read back. A swap takes 29 to
+47 cycles from its start to its end, the longest when its state loads yield
+to the reverse direction's bias reads. With the write-out of ``h`` and the
+settle and commit registers before it, and the first ring read after it,
+which yields to reverse reads, a step that follows a swap starts at most
+261 + 65 cycles after the step before it. After a restart of the held stream, the lanes hold no stream,
 and the next forward step only reads its state.
 
 Fixed latencies
@@ -223,9 +227,15 @@ Memories
 Frame ``t`` of a stream takes ring slot ``t mod 64`` (words ``8(t mod 64)`` to
 ``8(t mod 64)+7``) and output slot ``t mod 32`` (words ``16(t mod 32)`` to
 ``16(t mod 32)+15``). Every macro pin is driven from a register that has no
-reset and is fed by reset-cleared control, so a core reset deselects the
-macros at the first clock edge and never changes an address or enable pin
-between edges. Every read data pin drives one register placed across the
+reset and is fed by reset-cleared control, so a core reset never changes an
+address or enable pin between edges. The control of the write ports of the
+weight banks and the parameter memory (the bank and parameter requests of the
+register port, and the state save and zeroing of ``param_ctrl``) is cleared
+by ``memory_rst_n``, the core reset taken through one more ``clk_core``
+register. The first edge in reset therefore loads those pin registers from a
+state that the reset has not yet touched, the write in flight or a deselect,
+never a mix of the two, and the second edge deselects them. The other ports
+are deselected at the first edge. Every read data pin drives one register placed across the
 macro's halo, since it may drive at most 0.02756 pF. Read data appears after
 the falling edge (the macros have a typical-only Liberty view, derated 10%).
 
@@ -277,8 +287,8 @@ Throughput
 
 The reverse lanes do 36 steps of 261 cycles for every 24 output frames, which
 is 391.5 cycles per output frame, whether one or both streams run. The forward
-lanes need at most 261 + 64 cycles per frame, with a state swap on every
-frame, and are not the limit. The locked goal is at most 400 cycles per frame.
+lanes need at most 261 + 65 cycles per frame, with a state swap on every
+frame (section Forward state), and are not the limit. The locked goal is at most 400 cycles per frame.
 
 The testbench's sustained workload runs both streams with a ready output for
 at least six reverse passes and prints ``FIGURE frame_cycles N``: the cycles
@@ -383,9 +393,14 @@ before the mark, of either stream, run first, so the hold lasts up to four
 reverse passes, about 38,000 cycles. In the ECO revision the host does not
 request restarts: ``RESTART_x`` reads 1 from the mark until the automatic
 restart ends, and a write of 1 in that time joins it. A host restart pending
-when the mark arrives cuts the utterance as in the base revision. While the
-encoder is disabled the remaining passes and the restart wait for the next
-enable, and the input stays held. Every frame received is emitted,
+when the mark arrives cuts the utterance as in the base revision. A restart
+write whose access spans the marked beat either cuts or joins the utterance.
+While the encoder is disabled the remaining passes and the restart wait for
+the next enable, and the input stays held. They do not hold
+``STATUS.BUSY``. A pass that is already running completes, with the forward
+steps that it needs, as the chapter Interface states under Enable. A host
+restart of the other stream requested meanwhile can wait behind the automatic
+one. Every frame received is emitted,
 and no padding is needed. The change is confined to ``rev_addr`` and
 ``chunk_seq``, with the per-stream pass start and end held in registers that
 the base revision already has, and five new flops: the end marks of both
