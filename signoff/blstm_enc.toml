@@ -79,10 +79,6 @@ scheme = "qualified"
 from = ["u_reg_if.response"]
 reason = "the response is held in the core until the request falls, and is loaded into reg_rdata once the synchronized acknowledge is seen"
 
-[[retimed]]
-registers = ["u_out_align.*"]
-reason = "synthesis joins the output streamer's tag registers, which hold equal values from reset on; the equivalence check proves the final netlist equal to the RTL register by register"
-
 [[allow]]
 what = "unread_input"
 names = ["s_axis_tlast"]

@@ -102,10 +102,6 @@ from = ["u_reg_if.response"]
 reason = "the response is held in the core until the request falls, and is loaded into reg_rdata once the synchronized acknowledge is seen"
 
 [[retimed]]
-registers = ["u_out_align.*"]
-reason = "synthesis joins the output streamer's tag registers, which hold equal values from reset on; the equivalence check proves the final netlist equal to the RTL register by register"
-
-[[retimed]]
 registers = ["u_rev_addr.g_stream[*].top[*]"]
 reason = "the bits of the frame count whose reset value turns to 1 move to spare set flops, while the reset flops that held them keep their names, since a change in metal renames no cell; the comparison with the synthesized revision pairs them by the spare names"
 
