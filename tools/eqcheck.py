@@ -107,7 +107,7 @@ def main():
     (work / "out").mkdir()
 
     # reference
-    reference = [arguments.gatesyn, "ref", "--names", "slang", "--top", top]
+    reference = [arguments.gatesyn, "ref", "--top", top]
     for library in arguments.liberty:
         reference += ["--lib", os.path.realpath(library)]
     if arguments.scan:
