@@ -25,9 +25,7 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # design
-# bits of unpacked arrays are numbered over the whole array with row 0 highest (tag_word[11] for
-# tag_word[0][3]), as the sign-off's reader of the RTL numbers them, since its comparison pairs registers by name
-read_rtl -arrays bits -top blstm_enc [dict get $options -rtl]
+read_rtl -top blstm_enc [dict get $options -rtl]
 read_sdc -read_dir /opt/signoff [dict get $options -sdc]
 
 # the instantiated clock gates stay as written, also where an enable is constant
