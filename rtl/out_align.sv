@@ -34,16 +34,17 @@ module out_align (
 );
 
   // h file write-out, forward 0 and reverse 1
-  logic [1:0]  job_active;
-  logic        job_stream [2];
-  logic [4:0]  job_slot [2];
-  logic [2:0]  job_word [2];
-  logic [1:0]  job_grant;
-  logic [1:0]  job_finish;
-  logic [1:0]  stage_valid;
-  logic        stage_stream [2];
-  logic [8:0]  stage_addr [2];
-  logic [31:0] stage_data [2];
+  // packed arrays, whose bits synthesis names as the RTL does
+  logic [1:0]       job_active;
+  logic [1:0]       job_stream;
+  logic [1:0][4:0]  job_slot;
+  logic [1:0][2:0]  job_word;
+  logic [1:0]       job_grant;
+  logic [1:0]       job_finish;
+  logic [1:0]       stage_valid;
+  logic [1:0]       stage_stream;
+  logic [1:0][8:0]  stage_addr;
+  logic [1:0][31:0] stage_data;
   logic [1:0]  read_grant;
   logic [1:0]  write_here;
   logic        write_from [2];
@@ -61,8 +62,8 @@ module out_align (
   logic        start_valid;
   logic        start_stream;
   logic [2:0]  tag_valid;
-  logic        tag_stream [3];
-  logic [3:0]  tag_word [3];
+  logic [2:0]       tag_stream;
+  logic [2:0][3:0]  tag_word;
   logic [31:0] obuf_data [2];
   logic [31:0] low_word;
   logic        push;
