@@ -140,7 +140,7 @@ Clocks
 the west edge. The top must not time paths between them beyond the block's
 own ``set_max_delay`` of one core period. The table gives the insertion delay
 from each clock pin to the block's registers and SRAM clock pins in functional
-mode on layout ``route-18`` of release 1.2, whose tree balances the SRAM
+mode on layout ``route-20`` of release 1.3, whose tree balances the SRAM
 clock pins with the registers and takes the spare flops as sinks (clock
 report of the final stage, on the extraction that the sign-off uses). Each
 figure is the mean over the sinks and the range from the earliest to the
@@ -157,20 +157,20 @@ the SRAM clock pins at ss.
      - tt mean (spread)
      - ff mean (spread)
    * - ``clk_core``
-     - 17,836 registers
-     - 6.25 ns (5.82 to 6.87)
-     - 3.52 ns (3.24 to 3.88)
-     - 2.37 ns (2.16 to 2.61)
+     - 17,837 registers
+     - 6.26 ns (5.82 to 6.88)
+     - 3.52 ns (3.24 to 3.89)
+     - 2.37 ns (2.15 to 2.59)
    * - ``clk_core``
      - 26 SRAM clock pins
-     - 6.33 ns (5.92 to 6.89)
-     - 3.53 ns (3.28 to 3.83)
-     - 2.36 ns (2.17 to 2.58)
+     - 6.25 ns (5.50 to 6.87)
+     - 3.51 ns (3.06 to 3.88)
+     - 2.34 ns (2.04 to 2.59)
    * - ``clk_reg``
      - 90 registers
-     - 1.21 ns (1.14 to 1.28)
-     - 0.69 ns (0.65 to 0.74)
-     - 0.48 ns (0.45 to 0.51)
+     - 1.32 ns (1.23 to 1.43)
+     - 0.75 ns (0.69 to 0.80)
+     - 0.51 ns (0.47 to 0.55)
 
 The port budgets count from the mean arrival at the registers, not from the
 clock pin. An input delay of 3.9 ns therefore means that the top's data must

@@ -322,33 +322,33 @@ sinks of the tree like the registers and are balanced to the same arrival,
 since the SRAM Liberty gives no clock tree delay inside the macro. Each clock
 gate drives its own branch, which the tree builder balances against the rest.
 The aims are an insertion delay below 4 ns and a register skew below 0.25 ns
-at the slow corner. Layout ``route-18`` of release 1.2, which keeps the tree
+at the slow corner. Layout ``route-20`` of release 1.3, which keeps the tree
 of release 1.1 with the spare flops among its sinks, reaches neither (clock
 report of the final stage, on the extraction that the sign-off uses):
 
 .. list-table::
    :header-rows: 1
 
-   * - ``clk_core``, mode ``func``, layout ``route-18``
+   * - ``clk_core``, mode ``func``, layout ``route-20``
      - ss
      - tt
      - ff
    * - insertion delay at registers, mean (earliest to latest)
-     - 6.25 ns (5.82 to 6.87)
-     - 3.52 ns (3.24 to 3.88)
-     - 2.37 ns (2.16 to 2.61)
+     - 6.26 ns (5.82 to 6.88)
+     - 3.52 ns (3.24 to 3.89)
+     - 2.37 ns (2.15 to 2.59)
    * - register skew
-     - 0.420 ns
-     - 0.285 ns
-     - 0.214 ns
+     - 0.427 ns
+     - 0.295 ns
+     - 0.203 ns
    * - SRAM clock pins, mean after the registers' mean
-     - 0.080 ns
-     - 0.011 ns
-     - -0.014 ns
+     - -0.001 ns
+     - -0.015 ns
+     - -0.026 ns
    * - clock network's share of power
+     - 8.3%
+     - 8.0%
      - 8.2%
-     - 7.9%
-     - 8.1%
 
 Release 1.1 (``route-11``) had 6.31 ns with 0.599 ns of register skew at ss.
 The tree builder balances on its placement estimate, and branches that it
@@ -356,8 +356,9 @@ pads with chains of small buffers behind a long wire can arrive up to 0.8 ns
 late on the extraction, as the root registers of ``route-13`` did. The global
 route stage therefore times every register's clock pin on the global routes
 and takes padding buffers out of any branch that ends more than 0.2 ns after
-the mean, one a pass. On ``route-18`` it took one buffer out of the latest
-branch (6.284 to 6.219 ns on the global routes, against a mean of 6.06 ns).
+the mean, one a pass. On ``route-20`` no branch ended that late (5.946 to
+6.233 ns on the global routes, against a mean of 6.070 ns), so it took none
+out.
 The insertion delay of the builder's tree moves by about 1 ns between
 layouts of the same floorplan (7.44 ns on ``route-17``, 6.16 ns on
 ``route-15``).

@@ -24,7 +24,9 @@ Changes
      - Samples ``s_axis_tlast`` with beat 7, marks the stream as ending,
        holds the input, issues the ending stream's remaining passes after
        every queued pass, and requests the stream's restart when its last
-       pass is issued.
+       pass is issued. While the encoder is disabled, that restart, once it
+       waits for forward steps of its stream, no longer counts in
+       ``STATUS.BUSY``, and neither does a restart behind it.
    * - ``blstm_enc``
      - Connections only: ``s_axis_tlast`` to ``chunk_seq``, and the input
        beat signals to ``rev_addr``.
@@ -47,7 +49,10 @@ the restart. The restart then waits, as a host restart does, for the running
 work of the stream and for every frame up to ``t_e`` to be sent.
 
 ``RESTART_x`` reads 1 from the cycle after the mark until the restart ends.
-A write of 1 in that time leaves the pending passes in place.
+A write of 1 in that time leaves the pending passes in place. While the
+encoder is disabled the passes not yet issued and the restart wait for the
+next enable without holding ``STATUS.BUSY``, and a pass already running
+completes with the forward steps that it needs.
 
 Hooks the base lacks
 --------------------
