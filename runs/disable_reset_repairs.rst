@@ -1,0 +1,209 @@
+Disable, STATUS.BUSY and core reset repairs
+============================================
+
+Four faults broke rules of the chapter Interface in both revisions. Each now
+has a test in the project's bench that fails on commit 23bcf76 and passes
+after the repair (commits 3451e69 for the tests, 412c90e for the RTL). The
+repair was laid out as a new layout run of the whole block, so no ECO script
+or patch on the routed base of release 1.2 was written for it, and the
+end-of-utterance revision was made again from the spares of the new base.
+
+Faults, causes and repairs
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - cause
+     - repair
+   * - A reverse pass running when the encoder was disabled could wait for ever for an output slot, so ``STATUS.BUSY`` never fell and a restart requested meanwhile stayed pending.
+     - The next step of a running pass waits for its output slot, which only a forward step can free, and ``chunk_seq`` started forward steps only while enabled.
+     - While disabled, the forward direction steps the frames more than 32 below the end of the running pass's chunk, whose slots the pass writes. In the ECO revision a pending restart that waits for its forward steps and the next enable no longer holds ``busy``.
+   * - ``STATUS.BUSY`` read 0 for one cycle at the end of every forward step and reverse pass, before the frames that the step completed were ready to send.
+     - ``busy`` read the steps' write-out flags and ``send_ready``, but not the one-cycle pulses ``fwd_done`` and ``pass_done`` between them.
+     - ``busy`` counts both pulses. The other hand-offs that ``busy`` reads (step start, step records, swaps, bias loads, restart, output streamer) overlap their flags and have no such gap.
+   * - A core reset that fell just before a ``clk_reg`` edge could leave the register port in a state that no later access left.
+     - The core reset cleared the port's synchronizer of the core's up flag asynchronously, so the port state machine's registers could take the fall at different edges.
+     - The core reset reaches the port only as ``core_up`` falling through the two-flop synchronizer. The response has no reset, and the core state codes clear from done to idle through no other state.
+   * - A write port of the weight banks or the parameter memory could take a mixed address at the first ``clk_core`` edge of a core reset.
+     - The control feeding the pin registers was cleared asynchronously, each register at its own time along the reset tree.
+     - That control is cleared by ``memory_rst_n``, the core reset through one more ``clk_core`` register, so the first edge in reset loads the pins from untouched control.
+
+Tests
+-----
+
+The bench runs on the RTL of 23bcf76 and of 412c90e. The reset races are
+forced in the run ``reset_race``, which the bench has only when it is built
+with ``RESET_RACE`` (``make check-reset-race``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - 23bcf76
+     - 412c90e
+   * - ``midpass``, disable while microphone pass 1 runs (both revisions)
+     - ``STATUS.BUSY still set 9664 cycles after the disable during mic pass 1, limit 9657``
+     - ``BUSY`` falls after 9,489 cycles (9,609 with a restart), frames 0 to 15 sent
+   * - ``eco_base``, disable while the last pass of a 13-frame utterance runs
+     - ECO revision: ``STATUS.BUSY still set 9397 cycles after the disable after the end mark of input frame 25, limit 9396``; base passes
+     - ``BUSY`` falls after 3,314 cycles (ECO), 11 cycles (base)
+   * - ``midpass``, 12 short enables with ``STATUS`` read back to back
+     - ``an output beat was taken 4 cycles after STATUS read BUSY 0 with CTRL.ENABLE clear`` (2 of the 12 trials)
+     - no beat after a read of ``BUSY`` 0
+   * - ``reset_race``, case ``port``
+     - ``no reg_ack 50 clk_reg cycles after the start, cut by a core reset``
+     - passes
+   * - ``reset_race``, case ``save``
+     - ``bias word 0 reads 0d6a0000 after the core resets, expected 1cabcb69``
+     - passes
+   * - ``reset_race``, case ``bank``
+     - ``weight word 00000200 reads f16b0509 after the core resets, expected 0e94faf6``
+     - passes
+
+The sweep check and the last midpass checks were shown on 23bcf76 with a
+scratch copy of the bench in which the first failing check was relaxed, since
+the run stops at its first failure. ``make check-reset-race-selftest`` plants
+the three races in a copy of the repaired RTL, and each case fails there.
+A fifth test, the gap at the end of a reverse pass, was tried and dropped:
+one trial takes a whole pass, and only one trial in six hit the gap on
+23bcf76. That gap is judged only where the runs read ``STATUS``.
+
+With the repair the port learns of a core reset two ``clk_reg`` edges later
+than before, so an access that those edges acknowledge can end normally, and
+one that starts at them is cut. The reset sweep takes both outcomes there and
+now starts three ``clk_reg`` cycles before the request, so that it still holds
+accesses over a reset (38 held, 23 cut, 10 completed with ``reg_ack`` high,
+in 306 resets).
+
+Output alignment unit
+---------------------
+
+The sign-off's RTL comparison listed every register of ``u_out_align`` as
+retimed, with the reason that synthesis joined its tag registers. Synthesis
+joins none of them: its register record keeps all 461 bits. The comparison
+failed without the entry because synthesis named the bits of the unit's
+unpacked arrays by row and bit (``tag_word[0][3]``) while the comparison's
+reader of the RTL numbers them over the whole array, row 0 highest
+(``tag_word[11]``). The one-bit arrays then paired crosswise and the wider
+ones not at all, and 343 registers downstream failed. Judged with the
+synthesized netlist in place of the routed one (``--only rtl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist and entry
+     - result
+   * - synthesis of 23bcf76, entry ``u_out_align.*``
+     - 17,681 of 17,682 registers proved, one point on random runs
+   * - same, no entry
+     - 343 of 17,662 registers differ
+   * - synthesis naming array bits as the reader does (d7f4798), no entry
+     - 17,707 of 17,707 proved, but its layout overflowed the global routes by 4,171 tracks against the flow's limit of 3,000 (1,695 in the lane band), since the option also changed the netlist beyond the names (102,767 to 103,047 cells); reverted in 42cb3fa
+   * - the unit's registers in packed arrays (e2977f0), no entry
+     - 17,684 of 17,684 registers, 101 outputs and 765 macro inputs proved
+
+The entry is gone from both configurations, and the routed netlists are
+judged in the closing runs below.
+
+Layouts
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - commit
+     - setup, func ss
+     - hold, worst
+     - overflow
+     - revision setup, func ss
+   * - ``route-18`` (release 1.2)
+     - d825799
+     - +0.176 ns (sign-off)
+     - +0.092 ns (sign-off)
+     - 1,985
+     - -2.150 ns, TNS -112.2 ns (``eco-21``, sign-off)
+   * - ``route-19``
+     - 412c90e
+     - +0.165 ns (flow)
+     - +0.088 ns (flow, ff)
+     - 1,781
+     - -3.100 ns, TNS -300.4 ns (``eco-22``, flow)
+   * - ``route-20``
+     - e2977f0
+     - +0.135 ns (flow), +0.275 ns (sign-off)
+     - +0.105 ns (shift, ff, sign-off)
+     - 2,332
+     - see below
+
+``route-20`` differs from ``route-19`` in the output alignment unit's packed
+arrays alone, which moved the placement: its global routes overflow by 2,332
+tracks (807 in the lane band, against 378 on ``route-19``, and 873 in the bank gaps), within the flow's limit of 3,000,
+and the router cleared them with no violation.
+
+Closing runs
+------------
+
+``make all`` built both revisions from commit e2977f0 into a new build
+folder. The sign-off command then ran whole, with ``--record``, on the base
+(``signoff-11``) and on the revision (``eco-23``), one after the other, and
+the project's own checks ran on the same build (``make -k equiv-final
+equiv-eco check-scan eco-check-scan check-xprop check-floorplan
+check-abstract check-sdc eco-check-sdc timing-paths eco-timing-paths
+check-reset-race``, all passed). This is the sequence of ``make signoff``
+without its first step, which empties the build folder and rebuilds it.
+
+Base revision, ``signoff-11``:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 139 s
+   PASS  crossings    8 of 8 items passed, 428 s
+   PASS  slack        45 of 45 items passed, 577 s
+   PASS  rtl          6 of 6 items passed, 933 s
+   OPEN  mutants      1 of 2 items passed, 1911 s
+           fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent)
+   PASS  drc          3 of 3 items passed, 2999 s
+   SIGNOFF OPEN blstm_enc (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``signoff-10`` (release 1.2)
+     - ``signoff-11``
+   * - setup slack, worst (func, ss)
+     - +0.176 ns
+     - +0.275 ns (``cell_state[5]`` to the cell multiplier of a forward lane)
+   * - hold slack, worst
+     - +0.092 ns (shift, ff)
+     - +0.105 ns (shift, ff; func, ff +0.105 ns)
+   * - port register skew at ss, ``clk_core``
+     - 0.117 ns
+     - 0.161 ns
+   * - static drop, worst rail
+     - 0.24% (4.27 mV at 330.7 mW)
+     - 0.16% (2.9 mV at 331.3 mW)
+   * - crossings
+     - 9 of 9 entries
+     - 8 of 8 entries; the core reset's entry for the register port is gone, since no ``clk_reg`` register takes that reset
+   * - RTL comparison
+     - ``u_out_align`` retimed
+     - 17,684 of 17,684 registers, 101 outputs and 765 macro inputs proved, no retimed entry
+   * - mutants, all and control logic
+     - 25 of 30, 16 of 20
+     - 24 of 30, 16 of 20
+   * - coverage, lines and branches
+     - 99.65%, 99.17%
+     - 99.65%, 98.99%
+   * - synthesized cells, placed cell area
+     - 102,754, 1,435,622 um2
+     - 102,880, 1,437,210 um2
+
+The repairs moved the mutant draw in ``chunk_seq``. Three survivors are those
+of release 1.2 (0, 18 and 24); the new ones are a restart term that the other
+terms mask (27) and two registers without reset that are loaded before they
+are read (28, 30). The reasoning for each stands in ``signoff/pending``. No
+test was added for them in this round, since the closing runs had started.
