@@ -207,3 +207,60 @@ of release 1.2 (0, 18 and 24); the new ones are a restart term that the other
 terms mask (27) and two registers without reset that are loaded before they
 are read (28, 30). The reasoning for each stands in ``signoff/pending``. No
 test was added for them in this round, since the closing runs had started.
+
+End-of-utterance revision, ``eco-23``. The patch applied to the repaired RTL
+without fuzz, and the script rewired 393 spares of ``route-20`` (no cell
+added, removed, moved or resized, 1,025 nets rerouted):
+
+.. code-block:: text
+
+   PASS  frozen       9 of 9 items passed, 726 s
+   PASS  equiv        6 of 6 items passed, 417 s
+   PASS  rtl          6 of 6 items passed, 954 s
+   OPEN  slack        44 of 45 items passed, 509 s
+           fail setup/func/ss_100C_1v60: -3.4943 ns (at least 0), g_ring[1].u_ring_ctrl.arrived[1]$_DFFE_PP0P_/Q to u_axis_in.s_axis_tready$_DFF_PP0_/D; 140 of 43159 endpoints miss, by 122.6 ns in all
+   OPEN  electrical   8 of 19 items passed, 473 s
+           fail slew/func/ss_100C_1v60: 72 pins over; worst spare_pool_2_nand3_2_0/C 3.397 ns (at most 0.75), _129037_/Y 3.396 ns (at most 0.75)
+           fail capacitance/func/ss_100C_1v60: 5 pins over; worst _129037_/Y 98.86 fF (at most 40.29), _107478_/Y 78.54 fF (at most 40.29)
+           fail port_buffers: 1 ports meet logic with no buffer or pad between: s_axis_tlast
+   PASS  mutants      2 of 2 items passed, 2098 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF OPEN blstm_enc-eco (not signed off): 28 passed; open: slack, electrical; not applicable: rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``eco-21`` (release 1.2, on ``route-18``)
+     - ``eco-22`` (flow, on ``route-19``)
+     - ``eco-23`` (on ``route-20``)
+   * - setup slack, func ss, and its endpoints
+     - -2.150 ns, 125
+     - -3.100 ns
+     - -3.494 ns, 140 (TNS -122.6 ns)
+   * - slew pins at ss, loads over their limit
+     - 47, 1
+     - not judged
+     - 72, 5
+   * - hold slack, worst
+     - +0.092 ns
+     - not judged
+     - +0.050 ns (func, ff)
+   * - spares rewired
+     - 405
+     - not recorded
+     - 393
+   * - mutants, all and control logic
+     - 28 of 30, 16 of 20
+     - not run
+     - 27 of 30, 16 of 20
+
+The same script on three base layouts gave -2.15, -3.10 and -3.49 ns: each
+new base layout places the hub and the spare pool's neighbours anew, and the
+worst paths run through base gates of the first drive whose loads the patch
+adds to (``_129037_``, an ``xnor2_1`` with 98.9 fF at 3.4 ns of slew) and
+through spares as far as the northwest channel. The new electrical item is
+the sampling flop of ``s_axis_tlast``: the script connects a new register's
+inputs to the port's own net and takes the kept port buffer only for the
+patch's gates. No further revision run was made on ``route-20``. Both misses
+stand in ``signoff/pending`` with these figures.

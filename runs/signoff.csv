@@ -18,17 +18,17 @@ blstm_enc,wire_length_um,7.54742e+06
 blstm_enc-eco,bench_frame_cycles,391.5
 blstm_enc-eco,bench_steady_from_ns,545194
 blstm_enc-eco,bench_steady_to_ns,997142
-blstm_enc-eco,cell_area_um2,1.43562e+06
+blstm_enc-eco,cell_area_um2,1.43721e+06
 blstm_enc-eco,core_area_um2,7.97555e+06
 blstm_enc-eco,die_area_um2,8.037e+06
 blstm_enc-eco,eco_cells,0
-blstm_enc-eco,excepted_endpoints,2774
+blstm_enc-eco,excepted_endpoints,2710
 blstm_enc-eco,exceptions,16
-blstm_enc-eco,hold_slack_ns,0.09177
+blstm_enc-eco,hold_slack_ns,0.050228
 blstm_enc-eco,max_delays_ns,9.62
 blstm_enc-eco,period_ns,9.62
-blstm_enc-eco,power_mw,330.708
-blstm_enc-eco,setup_slack_ns,-2.15025
-blstm_enc-eco,synth_cells,102326
-blstm_enc-eco,timed_endpoints,88910
-blstm_enc-eco,wire_length_um,7.63256e+06
+blstm_enc-eco,power_mw,331.367
+blstm_enc-eco,setup_slack_ns,-3.49433
+blstm_enc-eco,synth_cells,102823
+blstm_enc-eco,timed_endpoints,88915
+blstm_enc-eco,wire_length_um,7.60189e+06
