@@ -521,19 +521,27 @@ proc nearest_tie {place level} {
   }
   return [lindex $best 1]
 }
+set port_buffered {}
 proc signal_net {signal place} {
   switch [lindex $signal 0] {
     cell {
       return [output_net [$::block findInst [lindex $signal 1]] [lindex $signal 2]]
     }
     port {
-      # an input that the base leaves unread has a kept buffer beside its pin
-      set net [[$::block findBTerm [lindex $signal 1]] getNet]
+      # An input that the base leaves unread has a kept buffer beside its pin.
+      # Its output is remembered, since taking it clears the buffer's keep flag.
+      set port_name [lindex $signal 1]
+      if {[dict exists $::port_buffered $port_name]} {
+        return [dict get $::port_buffered $port_name]
+      }
+      set net [[$::block findBTerm $port_name] getNet]
       set loads [lmap pin [$net getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]
       if {[llength $loads] == 1} {
         set buffer [[lindex $loads 0] getInst]
         if {[$buffer isDoNotTouch] && [$buffer findITerm X] ne "NULL"} {
-          return [output_net $buffer X]
+          set buffered [output_net $buffer X]
+          dict set ::port_buffered $port_name $buffered
+          return $buffered
         }
       }
       touch $net
