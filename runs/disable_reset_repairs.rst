@@ -262,5 +262,28 @@ adds to (``_129037_``, an ``xnor2_1`` with 98.9 fF at 3.4 ns of slew) and
 through spares as far as the northwest channel. The new electrical item is
 the sampling flop of ``s_axis_tlast``: the script connects a new register's
 inputs to the port's own net and takes the kept port buffer only for the
-patch's gates. No further revision run was made on ``route-20``. Both misses
-stand in ``signoff/pending`` with these figures.
+patch's gates, and taking the buffer's output cleared the flag by which the
+script knew it. The script now remembers the buffered net of each port
+(commit 635803c), and the revision was made again on the same base and
+judged whole (``eco-24``):
+
+.. code-block:: text
+
+   PASS  frozen       9 of 9 items passed, 914 s
+   PASS  rtl          6 of 6 items passed, 1492 s
+   OPEN  slack        44 of 45 items passed, 801 s
+           fail setup/func/ss_100C_1v60: -3.4737 ns (at least 0), g_ring[1].u_ring_ctrl.arrived[1]$_DFFE_PP0P_/Q to u_axis_in.s_axis_tready$_DFF_PP0_/D; 139 of 43159 endpoints miss, by 112.4 ns in all
+   OPEN  electrical
+           fail slew/func/ss_100C_1v60: 70 pins over; worst spare_pool_2_nand3_2_0/C 3.395 ns (at most 0.75), _129037_/Y 3.394 ns (at most 0.75)
+           fail capacitance/func/ss_100C_1v60: 5 pins over; worst _129037_/Y 98.8 fF (at most 40.29), _107478_/Y 78.54 fF (at most 40.29)
+   PASS  mutants      2 of 2 items passed, 2552 s
+   PASS  drc          3 of 3 items passed, 4374 s
+   SIGNOFF OPEN blstm_enc-eco (not signed off): 28 passed; open: slack, electrical; not applicable: rebuilt, levels, faults, record
+
+The port-buffer item passes, hold is +0.072 ns (func, ff), 393 spares are
+rewired and 1,024 nets rerouted, mutants 27 of 30 and 16 of 20, coverage
+99.49% of lines and 98.82% of branches. Setup and the slew and load limits
+stay missed for the causes above, and stand in ``signoff/pending`` with the
+figures of ``eco-24``. The project's checks of the revision ran again on its
+routed netlist (``make -k equiv-eco eco-check-scan eco-check-sdc``) and
+passed.

@@ -82,3 +82,4 @@ eco-22,412c90e,revision on spares (on route-19; flow figures),-3.100,-300.44,,,,
 route-20,e2977f0,route (repaired RTL with packed output arrays; flow figures),0.135,0.0,0.105,2332,0,,disable_reset_repairs.rst
 signoff-11,e2977f0,signoff,0.275,0.0,0.105,2332,0,1437210,disable_reset_repairs.rst
 eco-23,e2977f0,signoff (revision on spares, on route-20),-3.494,-122.6,0.050,,0,1437215,disable_reset_repairs.rst
+eco-24,635803c,signoff (revision on spares, on route-20; port buffer of s_axis_tlast kept),-3.474,-112.4,0.072,,0,1437215,disable_reset_repairs.rst

@@ -24,11 +24,11 @@ blstm_enc-eco,die_area_um2,8.037e+06
 blstm_enc-eco,eco_cells,0
 blstm_enc-eco,excepted_endpoints,2710
 blstm_enc-eco,exceptions,16
-blstm_enc-eco,hold_slack_ns,0.050228
+blstm_enc-eco,hold_slack_ns,0.072265
 blstm_enc-eco,max_delays_ns,9.62
 blstm_enc-eco,period_ns,9.62
-blstm_enc-eco,power_mw,331.367
-blstm_enc-eco,setup_slack_ns,-3.49433
+blstm_enc-eco,power_mw,331.368
+blstm_enc-eco,setup_slack_ns,-3.47369
 blstm_enc-eco,synth_cells,102823
 blstm_enc-eco,timed_endpoints,88915
-blstm_enc-eco,wire_length_um,7.60189e+06
+blstm_enc-eco,wire_length_um,7.60116e+06
