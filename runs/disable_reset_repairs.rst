@@ -100,7 +100,7 @@ synthesized netlist in place of the routed one (``--only rtl``):
    * - same, no entry
      - 343 of 17,662 registers differ
    * - synthesis naming array bits as the reader does (d7f4798), no entry
-     - 17,707 of 17,707 proved, but its layout overflowed the global routes by 4,171 tracks against the flow's limit of 3,000 (1,695 in the lane band), since the option also changed the netlist beyond the names (102,767 to 103,047 cells); reverted in 42cb3fa
+     - 17,707 of 17,707 proved, but its layout (run ``grt-arrays``) overflowed the global routes by 4,171 tracks against the flow's limit of 3,000 (1,695 in the lane band), since the option also changed the netlist beyond the names (102,767 to 103,047 cells); reverted in 42cb3fa
    * - the unit's registers in packed arrays (e2977f0), no entry
      - 17,684 of 17,684 registers, 101 outputs and 765 macro inputs proved
 

@@ -79,6 +79,7 @@ signoff-10,d825799,signoff,0.176,0.0,0.092,1985,0,1435622,signoff_10.rst
 eco-21,d825799,signoff,-2.150,-112.2,0.092,,0,1435622,signoff_10.rst
 route-19,412c90e,route (repaired RTL; flow figures),0.165,0.0,0.088,1781,0,,disable_reset_repairs.rst
 eco-22,412c90e,revision on spares (on route-19; flow figures),-3.100,-300.44,,,,,disable_reset_repairs.rst
+grt-arrays,d7f4798,global route (synthesis numbering array bits as the RTL reader; stopped at the overflow limit; reverted in 42cb3fa),-0.970,-8.3,,4171,,,disable_reset_repairs.rst
 route-20,e2977f0,route (repaired RTL with packed output arrays; flow figures),0.135,0.0,0.105,2332,0,,disable_reset_repairs.rst
 signoff-11,e2977f0,signoff,0.275,0.0,0.105,2332,0,1437210,disable_reset_repairs.rst
 eco-23,e2977f0,signoff (revision on spares, on route-20),-3.494,-122.6,0.050,,0,1437215,disable_reset_repairs.rst
