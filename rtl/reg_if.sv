@@ -40,11 +40,12 @@ module reg_if (
   localparam logic [12:0] ADDR_CTRL = 13'h1100;
   localparam logic [12:0] ADDR_STATUS = 13'h1101;
 
+  // a start changes one bit of the port state
   typedef enum logic [1:0] {
-    PORT_IDLE,
-    PORT_WAIT,
-    PORT_OPEN,
-    PORT_CLOSE
+    PORT_IDLE = 2'b00,
+    PORT_WAIT = 2'b01,
+    PORT_OPEN = 2'b10,
+    PORT_CLOSE = 2'b11
   } port_state_t;
 
   // a core reset clears CORE_DONE to CORE_IDLE through no other state
@@ -64,6 +65,7 @@ module reg_if (
   logic        ack_seen;
   logic        ready_seen;
   logic        core_up_seen;
+  logic        port_ready;
   logic        port_start;
 
   // core side
@@ -99,8 +101,8 @@ module reg_if (
     .q     (ready_seen)
   );
 
-  // The core reset reaches the port only as core_up falling through this synchronizer, so that every register
-  // of the port state machine sees it at one clk_reg edge.
+  // An open access is cut on core_up falling through this synchronizer, so that every register of the port
+  // state machine sees the cut at one clk_reg edge.
   sync_bit u_sync_core_up (
     .clk   (clk_reg),
     .rst_n (reg_rst_n),
@@ -111,7 +113,12 @@ module reg_if (
   // port handshake
   // An access is taken as soon as the previous one has been acknowledged, and its request is raised
   // once the core has closed the previous handshake, so that a core reset in between cuts it.
-  assign port_start = ((port_state == PORT_IDLE) || (port_state == PORT_CLOSE)) && reg_req && !reg_ack && core_up_seen;
+  assign port_ready = ((port_state == PORT_IDLE) || (port_state == PORT_CLOSE)) && reg_req && !reg_ack && core_up_seen;
+
+  // The start also takes the core reset itself, so that no access starts at an edge after the core reset falls.
+  // A fall at the start edge can go either way, because the start changes one state bit and the payload loads
+  // on port_ready alone.
+  assign port_start = port_ready && core_rst_n;
 
   always_ff @(posedge clk_reg or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
@@ -162,7 +169,7 @@ module reg_if (
 
   // the payload has no reset so that a port reset cannot change it while the core reads it
   always_ff @(posedge clk_reg) begin
-    if (port_start) begin
+    if (port_ready) begin
       hold_we <= reg_we;
       hold_addr <= reg_addr;
       hold_wdata <= reg_wdata;

@@ -55,6 +55,12 @@ reason = "both resets are asserted asynchronously and released through a two-flo
 
 [[crossing]]
 scheme = "other"
+from = ["u_core_reset_sync.q"]
+modes = ["func"]
+reason = "the synchronized core reset, asserted at once, stops the register port from starting an access. A fall at the start edge can only leave the one state bit that the start sets as it was, and the access payload loads without it"
+
+[[crossing]]
+scheme = "other"
 from = ["rst_core_n", "rst_reg_n"]
 modes = ["shift"]
 reason = "in shift mode scan_mode takes the resets from the pins past the synchronizers, and the tester holds them high while it shifts"
@@ -62,7 +68,7 @@ reason = "in shift mode scan_mode takes the resets from the pins past the synchr
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_reg_if.request_level", "u_reg_if.ack_level", "u_reg_if.core_up"]
-reason = "the four-phase request and acknowledge levels of the register port, and the core's out-of-reset flag, through which alone the port learns of a core reset, each pass a two-flop synchronizer"
+reason = "the four-phase request and acknowledge levels of the register port, and the core's out-of-reset flag on which the port cuts an open access, each pass a two-flop synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
