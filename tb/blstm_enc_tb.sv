@@ -495,7 +495,7 @@ module blstm_enc_tb;
   // An access open at the fall of rst_core_n is cut, unless its registered reg_ack has already risen, and one not
   // yet started waits for the restart. The port learns of the fall through a two-flop synchronizer, so an access
   // whose reg_ack the next CORE_DOWN_EDGES clk_reg edges raise may still end normally (the bench sees that reg_ack
-  // one edge later), and one that starts at them may be cut. A fall at a clk_reg edge moves that window by one edge.
+  // one edge later). A fall at a clk_reg edge moves that window by one edge.
   function automatic longint core_down_cycle();
     return core_fall_cycle + CORE_DOWN_EDGES + (core_fall_at_edge ? 1 : 0);
   endfunction
@@ -531,7 +531,8 @@ module blstm_enc_tb;
     reg_cut_at_edge = 1'b0;
     reg_kept = 1'b0;
     reg_held = core_holding();
-    if (!rst_core_n && reg_cycle <= core_down_cycle()) reg_cut_at_edge = 1'b1;
+    // a request first seen after the fall must wait, and only a start edge that meets the fall may go either way
+    if (!rst_core_n && core_fall_at_edge && reg_cycle <= core_fall_cycle + 1) reg_cut_at_edge = 1'b1;
     reg_start = reg_cycle;
     reg_open_write = reg_we;
     reg_open_memory_read = !reg_we && reg_addr < CTRL_ADDRESS;
@@ -569,6 +570,11 @@ module blstm_enc_tb;
           if (reg_cut && reg_rdata != '0) begin
             fail($sformatf("reg_rdata is %h in the reg_ack of an access open when rst_core_n fell %0d clk_reg cycles before",
                            reg_rdata, reg_cycle - core_fall_cycle));
+          end
+          if (reg_held && !reg_cut && !reg_cut_at_edge && !core_free_known) begin
+            fail($sformatf("reg_ack seen at clk_reg edge %0d after rst_core_n fell%s, for a request first seen at edge %0d: the access did not wait for the core to leave reset and finish its restart",
+                           reg_cycle - core_fall_cycle, rst_core_n ? "" : ", with rst_core_n still low",
+                           reg_start - core_fall_cycle));
           end
           if (exact_periods() && !reg_cut && !reg_cut_at_edge && !reg_kept && reg_start > period_change_cycle + 2) begin
             check_access_time();
@@ -1670,6 +1676,7 @@ module blstm_enc_tb;
   int cut_count = 0;
   int kept_count = 0;
   int held_count = 0;
+  int waited_count = 0;
 
   task automatic sweep_write(input logic [12:0] address, input logic [31:0] data);
     reg_write(address, data);
@@ -1779,6 +1786,85 @@ module blstm_enc_tb;
     sweep_check(second, {label, ": second word"});
   endtask
 
+  // Requests that the port first sees after rst_core_n falls, with the encoder disabled and idle. The reset falls
+  // 6 ns after a clk_reg edge, and the request is raised just before the fall, just after it, or after the first edge
+  // that follows, so that edge 1 or 2 after the fall sees it first.
+  localparam logic [12:0] WAIT_TARGET = PARAM_BASE + 13'd212;
+
+  task automatic request_after_fall(input int timing, input int access);
+    logic [12:0] address;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] data;
+    logic [31:0] after;
+    bit write;
+    bit acked;
+    int seen_edge;
+    int ack_edge;
+    string label;
+    real fall_at;
+    real request_at;
+
+    write = access == 0;
+    address = access == 2 ? CTRL_ADDRESS : WAIT_TARGET;
+    old_value = access == 2 ? '0 : known[WAIT_TARGET];
+    new_value = {8'h5c, 8'(timing), ~old_value[15:0]};
+    fall_at = reg_period_ns * 0.15;
+    case (timing)
+      0: request_at = 0.0;
+      1: request_at = fall_at + 1.0;
+      default: request_at = reg_period_ns;
+    endcase
+    if (request_at < fall_at) begin
+      label = $sformatf("%s of %h requested %0.1f ns before the fall of rst_core_n", access_name(write), address,
+                        fall_at - request_at);
+    end else begin
+      label = $sformatf("%s of %h requested %0.1f ns after the fall of rst_core_n", access_name(write), address,
+                        request_at - fall_at);
+    end
+    reg_expect(STATUS_ADDRESS, '0, {label, ": STATUS before the reset"});
+
+    after_reg_edges(1);
+    fork
+      begin
+        #(fall_at);
+        assert_resets(1'b1, 1'b0);
+      end
+      begin
+        #(request_at);
+        reg_access(write, address, new_value, data, acked, 1'b0);
+        seen_edge = int'(reg_start - core_fall_cycle);
+        ack_edge = int'(reg_ack_cycle - core_fall_cycle);
+      end
+    join
+
+    if (seen_edge != (timing < 2 ? 1 : 2)) begin
+      fail($sformatf("%s: the port first saw the request at clk_reg edge %0d after the fall, not %0d", label,
+                     seen_edge, timing < 2 ? 1 : 2));
+    end
+    if (!core_free_known || reg_ack_cycle <= core_free_cycle) begin
+      fail($sformatf("%s: reg_ack seen at clk_reg edge %0d after the fall, before the core left reset and finished its restart",
+                     label, ack_edge));
+    end
+
+    // the access was performed, not cut
+    if (!write && data != old_value) begin
+      fail($sformatf("%s: the read returned %h, expected %h", label, data, old_value));
+    end
+    if (access != 2) begin
+      reg_read(WAIT_TARGET, after);
+      if (write && after != new_value) begin
+        fail($sformatf("%s: the write was lost, the word reads %h, expected %h", label, after, new_value));
+      end
+      if (!write && after != old_value) fail($sformatf("%s: the word reads %h, expected %h", label, after, old_value));
+      known[WAIT_TARGET] = after;
+      sweep_check(WAIT_TARGET - 13'd1, {label, ": word below the target"});
+      sweep_check(WAIT_TARGET + 13'd1, {label, ": word above the target"});
+    end
+    reg_expect(CTRL_ADDRESS, '0, {label, ": CTRL after the reset"});
+    waited_count++;
+  endtask
+
   task automatic reset_sweep();
     real write_ns;
     real read_ns;
@@ -1807,6 +1893,15 @@ module blstm_enc_tb;
     reg_read(PARAM_BASE + 13'd200, data);
     read_ns = $realtime - start;
     $display("undisturbed write %0.1f ns, read %0.1f ns", write_ns, read_ns);
+
+    // requests first seen after the fall, each held over the reset and then performed
+    sweep_write(WAIT_TARGET - 13'd1, 32'h1111_00d4);
+    sweep_write(WAIT_TARGET, 32'h2222_00d4);
+    sweep_write(WAIT_TARGET + 13'd1, 32'h3333_00d4);
+    for (int timing = 0; timing < 3; timing++) begin
+      for (int access = 0; access < 3; access++) request_after_fall(timing, access);
+    end
+    $display("%0d requests first seen after the fall of rst_core_n waited for the restart", waited_count);
 
     // the reset falls from three clk_reg cycles before reg_req rises to a cycle after reg_ack, in steps just under
     // one clk_core cycle
