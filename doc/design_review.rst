@@ -99,7 +99,7 @@ Second review
    * - S5
      - A core reset during an acknowledged write clears the acknowledge while the request is still high, so the core repeats the write after reset. A register port reset can clear the held address while the core samples it.
      - serious
-     - Payload registers have no reset. Each domain's reset is passed to the other. The core side takes a request only after it has seen it low. Reset effects and the 160 ns minimum length are specified.
+     - Payload registers have no reset. Each domain's reset is passed to the other, and the core reset also stops an access from starting at once. The core side takes a request only after it has seen it low. Reset effects and the 160 ns minimum length are specified.
      - bench runs ``reset_core``, ``reset_reg`` and ``reset_sweep``
    * - S6
      - An asynchronous core reset clears the registers at the SRAM address and enable pins between clock edges, which can open two rows and overwrite stored weights.

@@ -429,20 +429,22 @@ the first ``clk_core`` edge in reset is the write in flight, whole, with its
 own address and data. From the second edge every macro is deselected. Stored
 weights and biases therefore survive.
 
-The register port learns that the core is in reset through a two-flop
-synchronizer in the ``clk_reg`` domain, and acts on it from the third
-``clk_reg`` edge after ``rst_core_n`` falls. A register access that is open
-when ``rst_core_n`` falls, and whose ``reg_ack`` has not yet risen, ends with
-``reg_ack`` and read data zero, unless the first or second ``clk_reg`` edge
-after the fall raises its ``reg_ack``, in which case it can also end as it
-would without the reset. A write in it has been performed exactly once or not
-at all. An access whose ``reg_ack`` is already high is not changed. An access
-that starts at the first or second edge after the fall ends with ``reg_ack``
-and read data zero at the third, and is not performed. From then until the
+No register access starts at a ``clk_reg`` edge after ``rst_core_n`` has
+fallen. A request that the port first sees after the fall waits until the
 port has seen, through a synchronizer, the core leave reset and finish its
-restart, no access is started: the request waits. The first access after a
-core reset therefore sees ``CTRL`` at 0 and ``STATUS.BUSY`` at 0. A fall of
-``rst_core_n`` at a ``clk_reg`` edge can move these edges by one.
+restart, and the access is then performed. The first access after a core
+reset therefore sees ``CTRL`` at 0 and ``STATUS.BUSY`` at 0.
+
+An access that is open when ``rst_core_n`` falls is cut from the third
+``clk_reg`` edge after the fall, once the fall has passed a two-flop
+synchronizer in the ``clk_reg`` domain. If its ``reg_ack`` has not yet risen
+it ends with ``reg_ack`` and read data zero, unless the first or second
+``clk_reg`` edge after the fall raises its ``reg_ack``, in which case it can
+also end as it would without the reset. A write in it has been performed
+exactly once or not at all. An access whose ``reg_ack`` is already high is
+not changed. A fall of ``rst_core_n`` at a ``clk_reg`` edge can move these
+edges by one, and an access whose start edge meets the fall can start and be
+cut.
 
 ``rst_reg_n`` alone clears the register port's handshake: ``reg_ack`` and
 ``reg_rdata`` are low and no access is open. The encoder and ``CTRL`` are not

@@ -235,7 +235,8 @@ by ``memory_rst_n``, the core reset taken through one more ``clk_core``
 register. The first edge in reset therefore loads those pin registers from a
 state that the reset has not yet touched, the write in flight or a deselect,
 never a mix of the two, and the second edge deselects them. The other ports
-are deselected at the first edge. Every read data pin drives one register placed across the
+are deselected from the second edge, and what they take at the first is
+discarded by the reset. Every read data pin drives one register placed across the
 macro's halo, since it may drive at most 0.02756 pF. Read data appears after
 the falling edge (the macros have a typical-only Liberty view, derated 10%).
 
@@ -306,7 +307,11 @@ request and acknowledge handshake through two-flop synchronizers. The
 request's address and data sit in registers without reset, and are stable
 for at least two ``clk_core`` cycles before the synchronized request is seen.
 Each domain's reset is also passed to the other through a synchronizer, which
-ends an open access and holds off a new one, as the chapter Interface states.
+ends an open access and holds off a new one. The start of an access also
+takes the core reset directly, so that no access starts once the core reset
+has fallen, as the chapter Interface states. The start changes one bit of the
+port state and the access payload is loaded without it, so a fall at the
+start edge leaves the port consistent whichever way it is taken.
 
 Clock gates (``sky130_fd_sc_hd__sdlclkp`` behind the ``clock_gate`` wrapper)
 sit on each direction's lanes, one per bank read port (eight a direction with
