@@ -37,7 +37,8 @@ PLACE_INPUTS := $(BUILD)/pdn/pdn.odb flow/place.tcl flow/settings.tcl $(FUNC_SDC
 PICTURE_INPUTS := $(BUILD)/place/place.def flow/picture.py $(KIT_LEFS) $(SRAM_LEFS)
 TIMING_INPUTS := flow/settings.tcl flow/timing.tcl $(FUNC_SDC) $(SHIFT_SDC) /opt/signoff/sdc.tcl \
 	$(SLOW_LIB) $(FAST_LIB) $(SRAM_LIBS) $(RC_RULES)
-STITCH_INPUTS := $(BUILD)/place/place.odb flow/stitch.tcl flow/spares.tcl flow/settings.tcl $(FUNC_SDC) /opt/signoff/sdc.tcl \
+STITCH_INPUTS := $(BUILD)/place/place.odb $(BUILD)/taps/patch/patch.txt flow/stitch.tcl flow/spares.tcl flow/settings.tcl \
+	$(FUNC_SDC) /opt/signoff/sdc.tcl \
 	$(SLOW_LIB) $(SRAM_LIBS)
 CTS_INPUTS := $(BUILD)/stitch/stitch.odb flow/cts.tcl $(TIMING_INPUTS)
 GRT_INPUTS := $(BUILD)/cts/cts.odb flow/grt.tcl flow/clock_balance.tcl $(TIMING_INPUTS)

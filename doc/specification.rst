@@ -717,6 +717,13 @@ both stream gates beside the address generator, for the eight bits of
 ``top`` whose reset value turns from 0 to 1 and the new ``short`` registers,
 and on the free clock elsewhere, for the sequencer's new registers.
 
+The base itself is built for the patch where no spare can help. Before the
+scan chains are stitched, the patch is taken into a scratch copy of the
+placed base by the same script that later makes the revision, and every base
+cell that drives it is put at the fourth drive, or the second for a flop.
+The gates are kept from the later repairs, which would size them down for
+their base loads alone. This sizes about 160 cells.
+
 Spares count for nothing toward the utilization target. The floorplan
 check reports utilization with and without them.
 

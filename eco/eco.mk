@@ -24,6 +24,20 @@ $(ECO_BUILD)/design.json: design.json eco/design.py $(ECO_BUILD)/rtl.applied
 eco-synth: $(ECO_BUILD)/rtl.applied
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH_DIR) SYNTH_RTL="$(ECO_RTL)"
 
+# The patch as the placed base would take it, which names the base cells that
+# the revision will load, so that the base flow can give them drive. It is
+# made again on every run and changes the stitch stage only with its content.
+$(BUILD)/taps/netlist/target.v: eco-synth flow/eco_taps.tcl flow/scan_twins.tcl flow/settings.tcl $(SRAM_LEFS)
+	@mkdir -p $(@D)
+	ECO_SYNTH=$(ECO_SYNTH_DIR)/synth.v $(PNR) -exit flow/eco_taps.tcl > $(@D)/eco_taps.log 2>&1 \
+		|| { tail -n 20 $(@D)/eco_taps.log; exit 1; }
+
+$(BUILD)/taps/patch/patch.txt: $(BUILD)/place/place.odb $(BUILD)/taps/netlist/target.v flow/eco_patch.tcl flow/settings.tcl
+	@mkdir -p $(@D)
+	ECO_DIR=$(BUILD)/taps ECO_BASE_DB=$(BUILD)/place/place.odb $(PNR) -exit flow/eco_patch.tcl > $(@D)/eco_patch.log 2>&1 \
+		|| { tail -n 20 $(@D)/eco_patch.log; exit 1; }
+	@grep -h '^patch:' $(@D)/eco_patch.log
+
 # the revision's netlist with the base scan chains, then the script on the routed base database
 # The synthesis runs in a make of its own, since its netlist rule belongs to the tool's include.
 eco-layout: eco-synth

@@ -9,7 +9,11 @@ set_thread_count $threads
 # output that now drives it, and each new cell with its drivers. The scan
 # pins and the buffers at the chain ports are left out, since the chains stay
 # as they are and every spare flop already sits in one.
-read_db $build_dir/final/final.odb
+
+# the routed base, or the placed one when the base flow asks which of its
+# cells the patch will load
+set base_db [expr {[info exists ::env(ECO_BASE_DB)] ? $::env(ECO_BASE_DB) : "$build_dir/final/final.odb"}]
+read_db $base_db
 read_liberty $slow_lib
 foreach lib $sram_libs {
   read_liberty $lib

@@ -365,6 +365,65 @@ foreach bterm [$block getBTerms] {
   puts "unread input [$bterm getName]: buffer [$buffer getName] with its output open"
 }
 
+# drivers of the end-of-utterance patch
+# The revision adds its loads to base cells that no change in metal can
+# resize. Its patch, taken into the placed base by the same script that makes
+# the revision, names them, and each one of a weaker drive is put at the
+# fourth drive here (the second for a flop, or whatever the kit has between).
+# The gates are kept from the later repairs, which would size them down again
+# for their base loads alone. Flops stay free for the tree builder.
+set tap_drivers {}
+set source [open $build_dir/taps/patch/patch.txt]
+while {[gets $source line] >= 0} {
+  switch [lindex $line 0] {
+    cell {
+      set drivers [dict values [lindex $line 3]]
+    }
+    load {
+      set drivers [list [lindex $line 3]]
+    }
+    default {
+      set drivers {}
+    }
+  }
+  foreach driver $drivers {
+    if {[lindex $driver 0] eq "cell"} {
+      dict set tap_drivers [lindex $driver 1] 1
+    }
+  }
+}
+close $source
+set tap_table [open $stage_dir/taps.txt w]
+set taps_resized 0
+foreach name [dict keys $tap_drivers] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "the patch's driver $name is not in the placed base"
+  }
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*)_(\d+)$} $master _ function drive]} {
+    continue
+  }
+  set goal [expr {[$inst findITerm CLK] ne "NULL" ? 2 : 4}]
+  set pick ""
+  for {set size $goal} {$size > $drive} {incr size -1} {
+    if {[$db findMaster ${function}_$size] ne "NULL"} {
+      set pick ${function}_$size
+      break
+    }
+  }
+  if {$pick ne ""} {
+    $inst swapMaster [$db findMaster $pick]
+    incr taps_resized
+  }
+  if {[$inst findITerm CLK] eq "NULL"} {
+    $inst setDoNotTouch 1
+  }
+  puts $tap_table [list $name $master [[$inst getMaster] getName]]
+}
+close $tap_table
+puts "patch drivers: [dict size $tap_drivers], resized: $taps_resized"
+
 # legalization and repair
 # The buffers and the new scan wires are sized and legalized here, and
 # scan_en keeps the tree that placement gave it.
