@@ -84,3 +84,11 @@ route-20,e2977f0,route (repaired RTL with packed output arrays; flow figures),0.
 signoff-11,e2977f0,signoff,0.275,0.0,0.105,2332,0,1437210,disable_reset_repairs.rst
 eco-23,e2977f0,signoff (revision on spares, on route-20),-3.494,-122.6,0.050,,0,1437215,disable_reset_repairs.rst
 eco-24,635803c,signoff (revision on spares, on route-20; port buffer of s_axis_tlast kept),-3.474,-112.4,0.072,,0,1437215,disable_reset_repairs.rst
+route-21,2e2efdc,route (register port mend; flow figures),0.365,0.0,0.106,1675,0,,register_port_mend.rst
+eco-25,2e2efdc,revision on spares (on route-21; flow figures),-2.178,-188.75,,,0,,register_port_mend.rst
+route-22,0d50ae7,route (patch drivers sized at stitch but not kept; flow figures),0.129,0.0,,1675,0,,register_port_mend.rst
+eco-26,0d50ae7,revision on spares (on route-22; flow figures),-2.928,-264.80,,,0,,register_port_mend.rst
+route-23,0d50ae7,route (patch drivers sized and kept; flow figures),0.012,0.0,0.097,2013,0,,register_port_mend.rst
+eco-27,0d50ae7,revision on spares (on route-23; flow figures),-1.818,-125.60,,,0,,register_port_mend.rst
+route-24,0d50ae7,route (trial: every base cell the patch names sized and kept; not committed; flow figures),-1.329,-1.48,0.101,1475,0,,register_port_mend.rst
+eco-28,0d50ae7,revision on spares (on route-24; trial; flow figures),-1.329,-41.29,,,0,,register_port_mend.rst
