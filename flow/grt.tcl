@@ -63,6 +63,23 @@ repair_electrical
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
+
+# setup on the final routes
+# The electrical repairs after the timing repair buffer nets that the
+# incremental routes took around congestion, and a few paths across the bank
+# gaps missed by more than a nanosecond behind their chains. A last setup
+# repair runs on these routes, and the drivers of the nets that it makes are
+# checked again.
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_electrical
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
 check_antennas -report_file $stage_dir/antennas.rpt
 check_placement
 

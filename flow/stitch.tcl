@@ -365,43 +365,55 @@ foreach bterm [$block getBTerms] {
   puts "unread input [$bterm getName]: buffer [$buffer getName] with its output open"
 }
 
-# drivers of the end-of-utterance patch
+# cells of the end-of-utterance patch
 # The revision adds its loads to base cells that no change in metal can
-# resize. Its patch, taken into the placed base by the same script that makes
-# the revision, names them, and each one of a weaker drive is put at the
-# fourth drive here (the second for a flop, or whatever the kit has between).
-# The gates are kept from the later repairs, which would size them down again
-# for their base loads alone. Flops stay free for the tree builder.
-set tap_drivers {}
+# resize, and moves others into its logic. Its patch, taken into the placed
+# base by the same script that makes the revision, names them: the cells that
+# it takes over, those whose inputs it drives, and the base cells that drive
+# its new logic. Its new cells are left to the spares. Each named cell of a
+# weaker drive is put at the fourth drive here (the second for a flop, or
+# whatever the kit has between). The gates are kept from the later repairs,
+# which would size them down again for their base loads alone. Flops stay
+# free for the tree builder.
+set tap_cells {}
 set source [open $build_dir/taps/patch/patch.txt]
 while {[gets $source line] >= 0} {
   switch [lindex $line 0] {
     cell {
+      set named {}
+      if {[$block findInst [lindex $line 1]] ne "NULL"} {
+        set named [list [lindex $line 1]]
+      }
       set drivers [dict values [lindex $line 3]]
     }
     load {
+      set named [list [lindex $line 1]]
       set drivers [list [lindex $line 3]]
     }
     default {
+      set named {}
       set drivers {}
     }
   }
   foreach driver $drivers {
     if {[lindex $driver 0] eq "cell"} {
-      dict set tap_drivers [lindex $driver 1] 1
+      lappend named [lindex $driver 1]
     }
+  }
+  foreach name $named {
+    dict set tap_cells $name 1
   }
 }
 close $source
 set tap_table [open $stage_dir/taps.txt w]
 set taps_resized 0
-foreach name [dict keys $tap_drivers] {
+foreach name [dict keys $tap_cells] {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
-    error "the patch's driver $name is not in the placed base"
+    error "the patch's cell $name is not in the placed base"
   }
   set master [[$inst getMaster] getName]
-  if {![regexp {^(.*)_(\d+)$} $master _ function drive]} {
+  if {[[$inst getMaster] getType] ne "CORE" || ![regexp {^(.*)_(\d+)$} $master _ function drive]} {
     continue
   }
   set goal [expr {[$inst findITerm CLK] ne "NULL" ? 2 : 4}]
@@ -422,7 +434,7 @@ foreach name [dict keys $tap_drivers] {
   puts $tap_table [list $name $master [[$inst getMaster] getName]]
 }
 close $tap_table
-puts "patch drivers: [dict size $tap_drivers], resized: $taps_resized"
+puts "patch cells: [dict size $tap_cells], resized: $taps_resized"
 
 # legalization and repair
 # The buffers and the new scan wires are sized and legalized here, and
