@@ -140,7 +140,7 @@ Clocks
 the west edge. The top must not time paths between them beyond the block's
 own ``set_max_delay`` of one core period. The table gives the insertion delay
 from each clock pin to the block's registers and SRAM clock pins in functional
-mode on layout ``route-20`` of release 1.3, whose tree balances the SRAM
+mode on layout ``route-25``, whose tree balances the SRAM
 clock pins with the registers and takes the spare flops as sinks (clock
 report of the final stage, on the extraction that the sign-off uses). Each
 figure is the mean over the sinks and the range from the earliest to the
@@ -158,19 +158,19 @@ the SRAM clock pins at ss.
      - ff mean (spread)
    * - ``clk_core``
      - 17,837 registers
-     - 6.26 ns (5.82 to 6.88)
-     - 3.52 ns (3.24 to 3.89)
-     - 2.37 ns (2.15 to 2.59)
+     - 6.38 ns (5.92 to 7.02)
+     - 3.63 ns (3.34 to 4.01)
+     - 2.45 ns (2.24 to 2.70)
    * - ``clk_core``
      - 26 SRAM clock pins
-     - 6.25 ns (5.50 to 6.87)
-     - 3.51 ns (3.06 to 3.88)
-     - 2.34 ns (2.04 to 2.59)
+     - 6.42 ns (5.97 to 6.91)
+     - 3.64 ns (3.37 to 3.95)
+     - 2.44 ns (2.25 to 2.66)
    * - ``clk_reg``
      - 90 registers
-     - 1.32 ns (1.23 to 1.43)
-     - 0.75 ns (0.69 to 0.80)
-     - 0.51 ns (0.47 to 0.55)
+     - 1.38 ns (1.30 to 1.46)
+     - 0.78 ns (0.73 to 0.83)
+     - 0.53 ns (0.49 to 0.57)
 
 The port budgets count from the mean arrival at the registers, not from the
 clock pin. An input delay of 3.9 ns therefore means that the top's data must

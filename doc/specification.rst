@@ -327,33 +327,33 @@ sinks of the tree like the registers and are balanced to the same arrival,
 since the SRAM Liberty gives no clock tree delay inside the macro. Each clock
 gate drives its own branch, which the tree builder balances against the rest.
 The aims are an insertion delay below 4 ns and a register skew below 0.25 ns
-at the slow corner. Layout ``route-20`` of release 1.3, which keeps the tree
-of release 1.1 with the spare flops among its sinks, reaches neither (clock
+at the slow corner. Layout ``route-25``, which keeps the tree of release 1.1
+with the spare flops among its sinks, reaches neither (clock
 report of the final stage, on the extraction that the sign-off uses):
 
 .. list-table::
    :header-rows: 1
 
-   * - ``clk_core``, mode ``func``, layout ``route-20``
+   * - ``clk_core``, mode ``func``, layout ``route-25``
      - ss
      - tt
      - ff
    * - insertion delay at registers, mean (earliest to latest)
-     - 6.26 ns (5.82 to 6.88)
-     - 3.52 ns (3.24 to 3.89)
-     - 2.37 ns (2.15 to 2.59)
+     - 6.38 ns (5.92 to 7.02)
+     - 3.63 ns (3.34 to 4.01)
+     - 2.45 ns (2.24 to 2.70)
    * - register skew
-     - 0.427 ns
-     - 0.295 ns
-     - 0.203 ns
+     - 0.460 ns
+     - 0.308 ns
+     - 0.216 ns
    * - SRAM clock pins, mean after the registers' mean
-     - -0.001 ns
-     - -0.015 ns
-     - -0.026 ns
+     - 0.041 ns
+     - 0.013 ns
+     - -0.006 ns
    * - clock network's share of power
-     - 8.3%
-     - 8.0%
-     - 8.2%
+     - 7.8%
+     - 7.5%
+     - 7.7%
 
 Release 1.1 (``route-11``) had 6.31 ns with 0.599 ns of register skew at ss.
 The tree builder balances on its placement estimate, and branches that it
@@ -361,8 +361,8 @@ pads with chains of small buffers behind a long wire can arrive up to 0.8 ns
 late on the extraction, as the root registers of ``route-13`` did. The global
 route stage therefore times every register's clock pin on the global routes
 and takes padding buffers out of any branch that ends more than 0.2 ns after
-the mean, one a pass. On ``route-20`` no branch ended that late (5.946 to
-6.233 ns on the global routes, against a mean of 6.070 ns), so it took none
+the mean, one a pass. On ``route-25`` no branch ended that late (5.910 to
+6.271 ns on the global routes, against a mean of 6.049 ns), so it took none
 out.
 The insertion delay of the builder's tree moves by about 1 ns between
 layouts of the same floorplan (7.44 ns on ``route-17``, 6.16 ns on
@@ -679,9 +679,10 @@ the cluster.
      - 1,598
      - 2,961
 
-The 2,961 spares are 2.25% of the base's 131,671 standard cells other than
-tap, decap and fill cells, beside 128,710 logic cells with the clock tree and
-the repair buffers (the final stage's cell count, ``final/cells.txt``). About
+The 2,961 spares are 2.25% of the base's 131,839 standard cells other than
+tap, decap and fill cells, beside 128,878 logic cells with the clock tree and
+the repair buffers (the final stage's cell count on layout ``route-25``,
+``final/cells.txt``). About
 2 to 3% is the usual share, and the figure follows from the two needs below,
 since a cluster of 43 gates and six flops is about the smallest that gives a
 fix of some tens of gates every kind it may need, and the pool is sized from
@@ -720,9 +721,11 @@ and on the free clock elsewhere, for the sequencer's new registers.
 The base itself is built for the patch where no spare can help. Before the
 scan chains are stitched, the patch is taken into a scratch copy of the
 placed base by the same script that later makes the revision, and every base
-cell that drives it is put at the fourth drive, or the second for a flop.
-The gates are kept from the later repairs, which would size them down for
-their base loads alone. This sizes about 160 cells.
+cell that it names is put at the fourth drive, or the second for a flop:
+the cells that it takes over, those whose inputs it drives, and those that
+drive its new logic. The gates are kept from the later repairs, which would
+size them down for their base loads alone. The patch names 305 base cells,
+of which 287 are resized.
 
 Spares count for nothing toward the utilization target. The floorplan
 check reports utilization with and without them.
