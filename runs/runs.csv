@@ -92,3 +92,6 @@ route-23,0d50ae7,route (patch drivers sized and kept; flow figures),0.012,0.0,0.
 eco-27,0d50ae7,revision on spares (on route-23; flow figures),-1.818,-125.60,,,0,,register_port_mend.rst
 route-24,0d50ae7,route (trial: every base cell the patch names sized and kept; not committed; flow figures),-1.329,-1.48,0.101,1475,0,,register_port_mend.rst
 eco-28,0d50ae7,revision on spares (on route-24; trial; flow figures),-1.329,-41.29,,,0,,register_port_mend.rst
+route-25,1927401,route (every base cell the patch names sized and kept; last setup repair on the final global routes; flow figures),0.222,0.0,0.100,1494,0,,register_port_mend.rst
+signoff-12,1927401,signoff,0.223,0.0,0.104,1494,0,1448150,register_port_mend.rst
+eco-29,1927401,signoff (revision on spares, on route-25),-1.063,-26.03,0.104,,0,1448150,register_port_mend.rst
