@@ -79,9 +79,10 @@ through six slew buffers after a ``nor2_1``. The global route stage repaired
 setup before it repaired slew and load, and its last electrical rounds put
 the buffers in and left the path at -1.51 ns. The stage now ends with one
 more setup repair on the final global routes, followed by one electrical
-round (commit 1927401). On ``route-25`` that repair resized 8,393 cells and added 968 buffers; the
-routed netlist is still proved equivalent to the RTL, the scan shift passes
-through all 16 chains, and the base setup slack is +0.222 ns.
+round (commit 1927401). On ``route-25`` that repair resized 8,393 cells and
+added 968 buffers; the routed netlist is still proved equivalent to the RTL,
+the scan shift passes through all 16 chains, and the base setup slack is
++0.222 ns.
 
 Global route overflow moves with placement and stays mostly in the gap
 between forward banks 0 and 1: 1,090 of the 1,494 tracks on ``route-25``
